@@ -1,0 +1,431 @@
+Face detection engine: specification
+====================================
+
+The engine ``fde`` finds upright faces and faces rolled by 45 degrees in
+20x20 windows of an image pyramid. The scaler to the north streams each
+pyramid level as vertical tiles of 64 columns, four 8-bit pixels a beat. The
+engine builds the upright and tilted integral images of a rolling band of 32
+rows, computes the normalization of every window, and runs a boosted cascade
+of Haar-like weak classifiers over four adjacent windows at a time. A shared
+trunk of stages is followed by three pose branches, and each window that
+passes a branch leaves as one 48-bit detection towards the CPU subsystem to
+the south. The CPU loads the cascade and reads status through a 32-bit
+request/acknowledge register port on its own clock.
+
+The method follows *An FPGA Architecture for OpenCV-Compatible Object
+Detection* (sections on the integral image, the rotated features and the
+cascade) and the variance normalization of the Viola-Jones detector as
+described in *Image Processing on Heterogeneous MPSoCs: Resource-Aware
+Programming* (chapter on face detection). The cascade format, the tilted
+integral at the tile edges and the window area are the project's own and are
+defined here.
+
+The block is implemented flat as one level in sky130hd, with ten
+sky130_sram_2kbyte_1rw1r_32x512_8 macros, at 83.3 MHz. The ports, the
+register map and the stream formats are in the interface specification
+(doc/interface.rst). This document defines the function exactly enough for
+the reference model (``model/``) and the testbench to be written from it.
+
+Tiles and windows
+-----------------
+
+A tile is one header beat followed by ``R`` rows of 16 pixel beats. The header
+gives the scale index, the tile's column origin in its pyramid level, its
+valid width ``W`` and its row count ``R``. Pixel ``p(x, y)`` is column ``x``
+(0 to 63) of tile row ``y`` (0 to ``R`` - 1). Columns at and beyond ``W`` are
+padding. They enter the integrals like any other pixel but no window lies on
+them. Pixels outside the tile (``x < 0``, ``x > 63`` or ``y < 0``) are zero.
+
+A window ``(x0, y0)`` covers columns ``x0`` to ``x0 + 19`` and rows ``y0`` to
+``y0 + 19``. It is evaluated when ``0 <= x0 <= W - 20`` and
+``0 <= y0 <= R - 20``. Tiles of one level overlap by 19 columns, so every
+window of the level belongs to exactly one tile. A tile with ``W < 20`` or
+``R < 20`` has no windows. A width above 64 is taken as 64.
+
+Integral images
+---------------
+
+All integrals are kept modulo 2^18. Sums over any rectangle inside a window
+are below 2^17, so they come out exact from the wrapped values.
+
+The upright integral is
+
+.. math:: I(x, y) = \sum_{x' \le x,\ 0 \le y' \le y} p(x', y')
+
+computed as the running sum along the row plus ``I(x, y - 1)``, with
+``I(x, -1) = 0``.
+
+The tilted integral ``T(x, y)`` is the sum of the pixels in the 45-degree
+triangle that opens upwards from ``(x, y)``:
+
+.. math:: T(x, y) = \sum_{y' \le y,\ |x - x'| \le y - y'} p(x', y')
+
+It is built row by row with the recursion
+
+.. math:: T(x, y) = T(x - 1, y - 1) + T(x + 1, y - 1) - T(x, y - 2) + p(x, y) + p(x, y - 1)
+
+with ``T(x, y) = 0`` and ``p(x, y) = 0`` for ``y < 0``. Because the pixels
+outside the tile are zero, the two values outside the stored columns are
+
+- ``T(-1, y) = T(0, y - 1)``
+- ``T(64, y) = T(63, y - 1)``
+
+and the recursion uses them at columns 0 and 63. (Taking them as zero would
+give a stored image that is not the tilted integral of the tile.)
+
+Band store
+----------
+
+The band holds 32 tile rows of each image in eight SRAMs: four upright banks
+U0 to U3 and four tilted banks T0 to T3. Column ``x`` of row ``y`` is in bank
+``x mod 4`` at word ``(y mod 32) * 16 + x div 4``.
+
+=============  =======================================================
+word bits      content
+=============  =======================================================
+upright 17:0   ``I(x, y)`` modulo 2^18
+upright 25:18  ``p(x, y)``
+upright 31:26  zero
+tilted 17:0    ``T(x, y)`` modulo 2^18
+tilted 31:18   zero
+=============  =======================================================
+
+The integral generator writes one word into each of the eight banks for every
+pixel beat, through port 0. Window row ``y0`` needs tile rows ``y0 - 1`` to
+``y0 + 19``, and the variance update after it also reads row ``y0 + 20``. The
+generator writes row ``y`` only when ``y <= y0 + 30`` for the oldest window row
+``y0`` that has not retired, so a row is never overwritten while it can still
+be read. This lets the generator run up to 11 rows ahead. ``pix_ready`` is low
+while the next pixel beat would break that rule.
+
+After the last pixel beat of a tile, ``pix_ready`` stays low until the tile's
+last window row has retired, because the next tile's rows start again at slot
+0.
+
+Window normalization
+--------------------
+
+For each window the engine computes
+
+- ``S``, the sum of its 400 pixels (at most 102,000)
+- ``Q``, the sum of their squares (at most 26,010,000)
+- the radicand ``D = 400 Q - S^2``, which is ``400^2`` times the variance
+- the norm ``N = floor(sqrt(D))``, or ``N = 400`` when ``D = 0``
+
+``N`` is 400 times the standard deviation of the window's pixels and is at
+most 51,000, so it fits 16 bits. A flat window (black, saturated or uniform)
+has ``D = 0`` and gets a deviation of 1, so that its thresholds still act.
+The area is the whole window: the cascade format is our own, so the inner
+18x18 rectangle of some reference implementations is not used.
+
+The variance unit keeps a sum of pixels and a sum of squares for each of the
+64 columns over the 20 rows of the current window row, in flops. For rows 0 to
+19 of a tile it builds them from the generator's pixel stream. For each later
+window row it subtracts row ``y0`` and adds row ``y0 + 20``, which it reads from
+the upright banks on port 0. A window's ``S`` and ``Q`` are the sums of 20
+column sums.
+
+Weak classifiers
+----------------
+
+A weak classifier is a 64-bit word. Word ``i`` (0 to 511) is held at address
+``i`` of both classifier SRAMs, bits 31:0 in C0 and bits 63:32 in C1.
+
+=======  ==========  ===================================================
+bits     field       meaning
+=======  ==========  ===================================================
+0        tilted      0: upright feature, 1: tilted feature
+3:1      type        cell grid and weights, table below
+8:4      xf          feature origin, column (unsigned)
+13:9     yf          feature origin, row (unsigned)
+18:14    w           cell width (unsigned)
+23:19    h           cell height (unsigned)
+39:24    threshold   signed, 8 integer and 8 fraction bits
+51:40    left        leaf value when the feature is below the threshold
+63:52    right       leaf value otherwise
+=======  ==========  ===================================================
+
+A feature is a grid of ``nx`` by ``ny`` cells with a weight for each cell:
+
+======  =======  ===========================  ==========================
+type    grid     cell weights                 corners
+======  =======  ===========================  ==========================
+0       2 x 1    +1, -1 (left to right)       6
+1       1 x 2    +1, -1 (top to bottom)       6
+2       3 x 1    -1, +2, -1                   8
+3       1 x 3    -1, +2, -1                   8
+4       2 x 2    +1, -1 / -1, +1              9
+5       3 x 3    ring -1, centre +8           8
+6, 7    none     no cells, feature value 0    0
+======  =======  ===========================  ==========================
+
+Grid point ``(i, j)``, with ``0 <= i <= nx`` and ``0 <= j <= ny``, lies at
+window coordinates
+
+- upright: ``(xf - 1 + i w,  yf - 1 + j h)``
+- tilted: ``(xf - 1 + i w - j h,  yf - 1 + i w + j h)``
+
+and its coefficient is the sum of the weights of the cells that meet at it,
+``c(i, j) = w(i-1, j-1) - w(i, j-1) - w(i-1, j) + w(i, j)``, with weights
+outside the grid taken as zero. The feature value is
+
+.. math:: F = \sum_{c(i,j) \ne 0} c(i, j) \cdot V(i, j) \bmod 2^{18}
+
+read as a signed 18-bit number, where ``V`` is ``I`` (upright) or ``T``
+(tilted) at the grid point. The coefficients take the values 1, 2, 3, 4 and
+9 with either sign, and a feature has at most 9 corners. For an upright
+cell the grid point ``(i, j)`` is the corner above and left of the cell's
+first pixel. For a tilted cell, which is a rectangle in the coordinates
+``u = x + y`` and ``v = y - x``, the top corner is one row above the cell's
+top pixel and the side corners are one column outside its pixels.
+
+A feature lies inside its window when all its grid points are within window
+columns -1 to 20 and rows -1 to 19, and its upright grid points within
+columns -1 to 19. Its value then fits 18 bits with its sign. Only such
+classifiers are defined. The grid points map to tile coordinates
+``(x0 + cx, y0 + cy)`` and are read as follows:
+
+- row -1 of the tile gives 0, for both images
+- upright column -1 gives 0
+- tilted column -1 gives ``T(0, y - 1)`` and tilted column 64 gives
+  ``T(63, y - 1)``, by the identities above (0 again when ``y - 1 < 0``)
+- any other point is read from its bank
+
+The classifier's leaf is ``left`` when ``256 F < threshold * N`` (both sides
+signed, compared exactly) and ``right`` otherwise. Leaves are signed 12-bit
+integers.
+
+Stages and branches
+-------------------
+
+The stage table has 32 entries in flops. Stage ``s`` holds its first
+classifier ``first[s]`` (9 bits), its classifier count ``count[s]`` (1 to
+512, stored as count - 1) and its threshold ``stage_threshold[s]`` (signed,
+21 bits). Classifier ``k`` of the stage is word ``(first[s] + k) mod 512``.
+A stage score is the sum of the leaves of its classifiers, as a signed 21-bit
+number, starting from 0 for every stage. It cannot overflow. A window passes
+the stage when its score is at least the stage threshold.
+
+The sequence table has four entries: the trunk (0) and the branches for pose
+0 (upright), pose 1 (rolled by +45 degrees) and pose 2 (rolled by -45
+degrees). Each entry holds a first stage (5 bits) and a stage count (0 to
+63). Stage ``k`` of a sequence is entry ``(first + k) mod 32`` of the stage
+table.
+
+Groups and lockstep
+-------------------
+
+The lanes evaluate ``LANES`` adjacent windows together, ``LANES`` = 4 in this
+revision. A group is the windows ``x0 = 4g`` to ``4g + 3`` of one window row
+``y0``, for ``g = 0`` to ``(W - 20) div 4``. A lane whose window has
+``x0 > W - 20`` starts dead, so the last group of a row may hold one to four
+live windows. Every lane reads the same corners of the same classifier at the
+same time.
+
+A group is evaluated as follows:
+
+#. Every live window runs the trunk's stages in order. After each stage the
+   windows that failed it die. When no window is alive the group ends.
+#. The windows alive after the trunk form the survivors' mask. An empty trunk
+   leaves the starting mask.
+#. For pose 0, 1 and 2 in turn, every window of the survivors' mask runs the
+   branch's stages in order, with windows dying as in the trunk. When no
+   window is alive the branch ends. A branch with no stages is skipped.
+#. Each window alive after a branch's last stage emits one detection with
+   that pose and the score of that last stage. A window can leave up to
+   three detections.
+
+Groups run in order of ``y0``, then ``g``. Within a group, detections leave
+in branch order and, within a branch, in lane order. The detection stream is
+therefore fully determined by the tile and the cascade.
+
+An evaluation is one classifier run for one group. ``EVALUATIONS`` counts
+them. The trunk stage in which the last window of a group dies counts in
+full, and so does the branch stage in which a branch ends.
+
+Pipeline of one fetch
+---------------------
+
+A fetch reads one word from each of the four banks of one image, which gives
+one corner to each of the four lanes. A corner read issued at clock edge
+``t`` goes through:
+
+=======  ===================  ============================================
+edge     place                registered
+=======  ===================  ============================================
+t        bank SRAM            address; the data follows the falling edge
+t+1      band store           SRAM data, in capture flops by the pins
+t+2      column alignment     image select, rotation to the lanes, zeros
+t+3      lane                 coefficient times value, added to the sum
+t+4      lane                 ``256 F`` against ``threshold * N``, leaf
+t+5      lane and sequencer   stage score, stage threshold, next stage
+t+6      classifier SRAMs     next stage's cascade read
+=======  ===================  ============================================
+
+The add of the leaf into the stage score, the compare with the stage
+threshold and the choice of the next stage sit in one cycle (``t+5``), and at
+most 6 cycles run from a stage's last corner read to the next stage's cascade
+read. No step of this table can be split, so the carry from any bank to the
+lanes fits one cycle. The product ``threshold * N`` is formed while the
+corners are being read, since both are known before the first corner
+arrives.
+
+Port 1 of the banks serves the lanes. Port 0 serves, in this order of
+priority, the generator's writes, the variance unit's pixel reads and the
+lanes' second fetch. Within a classifier, fetches issue back to back, two a
+cycle when port 0 is free. A 9-corner classifier then takes 5 cycles, or 9
+while the generator holds port 0.
+
+Tilted corners at tile column -1 occur only in group 0, where lane 0 needs
+``T(0, y - 1)`` from bank 0 while lane 1 needs ``T(0, y)`` from the same
+bank. The corner address generator then issues an extra fetch for lane 0
+alone. Tilted corners at column 64 occur only for lane 0 of the last group
+of a full-width tile, whose other lanes are dead, so they need no extra
+fetch.
+
+Look-ahead
+----------
+
+The first classifier word of the group's first stage is kept in flops,
+loaded at the start of every tile. While the last classifier of a stage is
+having its corners read, the sequencer reads the first classifier of the
+stage that will follow if any window survives: the next trunk stage, the
+first stage of the next branch, or the next stage of the current branch. The
+read is dropped when the group ends. When a branch ends early, the next
+branch's first classifier is read at ``t+6``.
+
+Throughput
+----------
+
+The requirement is one weak classifier for four windows every 10 cycles or
+fewer. The figure is
+
+.. math:: classifier\_cycles = BUSY\_CYCLES / EVALUATIONS
+
+``BUSY_CYCLES`` counts every cycle in which a group is in progress, and every
+cycle in which the next group's rows are in the band but it waits for its
+norms or for the variance unit's reads. Cycles spent waiting for band rows to
+be written, for room in the detection FIFO, or with no tile, are not
+counted. Both counters are readable registers, and the workload run of the
+testbench prints the figure.
+
+The norms of the next group are computed while the current group runs, in
+four parallel square-root units. The variance unit's budget is four norms in
+the time of the shortest group that the cascade allows (one first-stage
+classifier at 5 cycles plus a stage boundary of 6), and its port-0 reads for
+the row update are spread over the groups of the row.
+
+Detection control
+-----------------
+
+Detection runs when ``CONTROL.ENABLE`` and ``CONTROL.LOADED`` are both set.
+A tile is evaluated when both are set as its header is accepted. Otherwise
+its pixels are accepted and dropped.
+
+Clearing either bit while a tile is evaluated stops the sequencer after its
+current group. The rest of the tile is accepted and dropped through its last
+pixel beat, and no further detections of it are emitted. ``STATUS.STOPPED``
+is set once the sequencer is idle and detection is not enabled. Setting the
+bits again takes effect at the next tile header.
+
+The cascade (classifier words, stage table and sequence table) can be written
+only while ``STATUS.STOPPED`` is set. A write at another time is refused: it
+is acknowledged, nothing is written, and ``STATUS.REFUSED`` is set. A read of
+a classifier word at another time returns 0. A core reset clears
+``CONTROL.LOADED``, because a reset that falls during a classifier write can
+corrupt another word of the SRAM. The CPU must load the cascade again and set
+``LOADED`` before detection can run.
+
+Detections
+----------
+
+The results unit holds a 16-entry FIFO in front of the 48-bit detection
+stream. The sequencer emits the detections of a branch only when the FIFO has
+room for four, and otherwise waits. Detections are never dropped. A full FIFO
+stalls the lanes, then the band, and finally ``pix_ready``.
+
+Clocks, resets and modes
+------------------------
+
+=========  =========  ===========  =========================================
+clock      port       period       drives
+=========  =========  ===========  =========================================
+clk        clk        12.0 ns      every register but the register domain's
+reg_clk    reg_clk    40.0 ns      the register domain, asynchronous to clk
+=========  =========  ===========  =========================================
+
+All registers use the rising edge. The SRAMs return read data after the
+falling edge, and the capture flops by their pins take it at the next rising
+edge.
+
+=======  =============================  ==================================
+mode     held                           clocks
+=======  =============================  ==================================
+func     test_mode = 0, scan_en = 0     clk 12.0 ns, reg_clk 40.0 ns
+shift    test_mode = 1, scan_en = 1     both 40.0 ns
+=======  =============================  ==================================
+
+Each domain has its own active-low reset (``rst_n`` and ``reg_rst_n``),
+asserted asynchronously and released through a two-flop synchronizer. In
+test mode the synchronizer is bypassed, so the reset pins of the registers
+come from the port.
+
+A core reset alone:
+
+- drops any tile in progress and empties the detection FIFO, and the engine
+  then expects a header
+- clears ``CONTROL`` (``ENABLE`` and ``LOADED``), the status flags and the
+  counters; the stage and sequence tables and the SRAMs keep their contents,
+  which are not trusted until reloaded
+- holds ``pix_ready`` and ``det_valid`` low until it is released, and no
+  register access that needs the core is acknowledged meanwhile
+- leaves the register domain running. ``REG_STATUS.CORE_RESET`` shows it.
+
+A register-domain reset alone:
+
+- clears the request and acknowledge levels of the handshake and holds
+  ``reg_ack`` low
+- leaves detection running. An access that the core has already seen is
+  completed by the core, and its acknowledge is dropped.
+
+Register port crossing
+----------------------
+
+The register domain takes a request from the port, keeps its address, write
+flag and write data in ``reg_clk`` flops, and raises a request level that is
+synchronized into ``clk``. The core performs the access when it sees the
+level, puts read data in ``clk`` flops, and raises an acknowledge level that
+is synchronized back into ``reg_clk``. The register domain then takes the
+read data, acknowledges the port, and drops its request level once the port
+drops ``reg_req``. A new request level is raised only when the synchronized
+acknowledge is low.
+
+Only the two levels have resets. The flops that hold the address and write
+data (``reg_clk``) and the read data (``clk``) have none, so a reset on one
+side never changes bits that the other side is sampling. Every core register
+write is idempotent: there is no auto-increment and no write-to-clear.
+
+After a core reset ends, the core ignores the synchronized request for 16
+``clk`` cycles (192 ns). An acknowledge that was already in the ``reg_clk``
+synchronizer when the reset fell reaches the register domain within two
+``reg_clk`` edges, and the dropped request level comes back through two
+``clk`` stages, all within 3 ``reg_clk`` periods and 3 ``clk`` periods
+(156 ns). So an access that the core finished before the reset is
+acknowledged once with its own read data, and the core can't repeat it while
+its read data is being sampled. An access that the core had not started is
+performed after the reset.
+
+Clock gating and scan
+---------------------
+
+Clock gates are sky130_fd_sc_hd__sdlclkp cells behind the ``fde_clock_gate``
+wrapper, with the test enable on ``test_mode``. They gate the generator's row
+history, the variance unit's column sums, the stage and sequence tables, and
+each lane. SRAMs, clock gates, synchronizers and the reset synchronizers are
+each behind a wrapper module.
+
+Scan has eight chains. Chains 0 to 6 hold the ``clk`` flops and chain 7 the
+``reg_clk`` flops, so no chain crosses a clock domain, and no chain ends on a
+synchronizer's first stage. Chains are stitched in placement order.
+``scan_in`` and ``scan_out`` are timed in the shift mode with 10 ns of
+outside delay each, a quarter of the 40 ns shift period.

@@ -12,13 +12,13 @@ passes a branch leaves as one 48-bit detection towards the CPU subsystem to
 the south. The CPU loads the cascade and reads status through a 32-bit
 request/acknowledge register port on its own clock.
 
-The method follows *An FPGA Architecture for OpenCV-Compatible Object
-Detection* (sections on the integral image, the rotated features and the
-cascade) and the variance normalization of the Viola-Jones detector as
-described in *Image Processing on Heterogeneous MPSoCs: Resource-Aware
-Programming* (chapter on face detection). The cascade format, the tilted
-integral at the tile edges and the window area are the project's own and are
-defined here.
+The method follows *An Energy-Efficient, Fast FPGA Hardware Architecture for
+OpenCV-Compatible Object Detection*: the integral and squared-integral
+normalization, the rectangle features and the boosted cascade of its section
+II, and the shared fetch for neighbouring windows and the banked window
+memory of its section III (subsections B and C). The tilted features, the
+cascade format, the tilted integral at the tile edges and the window area
+are the project's own and are defined here.
 
 The block is implemented flat as one level in sky130hd, with ten
 sky130_sram_2kbyte_1rw1r_32x512_8 macros, at 83.3 MHz. The ports, the

@@ -1,0 +1,180 @@
+Design review
+=============
+
+The plan was reviewed twice against the requirements alone, by working
+concrete cases through it: ordinary operation, limits, errors and mode
+changes, and the area, pin, timing and power budgets. Every finding below
+came with a failing case, and the plan was changed before the RTL was
+written. Severity is critical (the block fails functionally or cannot meet a
+requirement as planned), major (a target at real risk, or a large rework) or
+minor. The last column names the testbench run (``+test=NAME``), model check
+or flow run that covers the finding. The results of those runs are recorded
+in runs/.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR1
+     - Window (0, 0) needs the integrals of row -1 and column -1. Row -1 maps
+       to slot 31, which holds the previous tile's row, and upright column -1
+       maps to column 63 of another row. Every window on the top or left edge
+       gets a wrong sum and norm.
+     - critical
+     - The corner address generator flags row -1 and upright column -1, and
+       the column alignment forces them to zero.
+     - ``edges`` (window (0, 0) after a tile of non-zero pixels)
+   * - DR2
+     - The tilted recursion at columns 0 and 63 needs ``T(-1, y-1)`` and
+       ``T(64, y-1)``. Taking them as zero gives a stored image that is not
+       the tilted integral of the tile.
+     - major
+     - ``T(-1, y) = T(0, y-1)`` and ``T(64, y) = T(63, y-1)``, which is what
+       zero pixels outside the tile give.
+     - model self-check against a brute-force triangle sum; ``edges`` with
+       bright edge columns
+   * - DR3
+     - A flat window gives ``400 Q - S^2 = 0``, so every classifier compares
+       0 with 0 and a black frame passes or fails the whole cascade.
+     - major
+     - A radicand of 0 gives the norm 400, a deviation of 1. The window area
+       is all 400 pixels.
+     - ``flat`` (all-0, all-255 and uniform tiles)
+   * - DR4
+     - The header had no width. Windows on padding were evaluated, and the
+       last group of a row read past column 63.
+     - major
+     - The header carries the valid width (20 to 64), tiles overlap by 19
+       columns, and lanes with ``x0 > W - 20`` start dead.
+     - ``edges`` (widths 20, 36 and 64; a last group with one live lane)
+   * - DR5
+     - With the lanes behind, the next tile's row 0 overwrote slot 0 while
+       the current tile's last window rows still needed it.
+     - major
+     - ``pix_ready`` stays low from the tile's last pixel beat until its last
+       window row has retired.
+     - ``boundary`` (two tall tiles with ``det_ready`` stalling)
+   * - DR6
+     - A core reset while the acknowledge is in the ``reg_clk`` synchronizer
+       gave an acknowledge with cleared data, and a register reset while the
+       core sampled the address flops gave a write to an address the CPU
+       never gave.
+     - critical
+     - Only the request and acknowledge levels are reset. Address, write
+       data and read data flops have no reset, the outcome of each case is
+       specified, and core register writes are idempotent.
+     - ``handshake_race``, ``core_reset``, ``reg_reset``
+   * - DR7
+     - 151 south pins in one 60 um gap need 0.40 um a pin against a met2
+       pitch of 0.46 um.
+     - major
+     - The south pins spread over about 400 um under C1, grouped by
+       interface.
+     - floorplan check (pins on their edge and in their window)
+   * - DR8
+     - The SRAM address and mask pins carry a 0.04 ns transition limit that
+       no cell meets, and the pin map was wrong.
+     - major
+     - The pins are listed with their reason, their SDC limit is derived,
+       the flow reads a run-time copy of the Liberty without the 0.04 limit,
+       and each last driver is placed near its pin.
+     - sign-off electrical check; placed driver-to-pin distances
+   * - DR9
+     - A stage boundary cost about 8 cycles, so a group whose windows all
+       fail a short first stage took 11 to 13 cycles a classifier.
+     - major
+     - The first classifier of the group's first stage is kept in flops,
+       and the next stage's first classifier is read while the last corners
+       are in flight.
+     - ``workload`` (``FIGURE classifier_cycles``; the cascade has a short
+       first stage)
+   * - DR10
+     - At tile start the generator holds port 0 for about 496 cycles, and
+       the first column sums of squares needed 320 reads after that.
+     - minor
+     - The first column sums are built from the generator's pixel stream as
+       rows 0 to 19 arrive.
+     - ``workload``
+   * - DR11
+     - The bank-to-lane carry was understated: a row of five SRAMs is
+       3,656 um, and the worst carry is about 2.3 mm.
+     - minor
+     - The figures were corrected, and the side-gap blockages admit
+       repeaters. It still fits one cycle.
+     - placed and routed slack on the capture-to-lane paths of U0, U3, T0
+       and T3
+
+Normalizing over the inner 18x18 rectangle, as one reference implementation
+does, was considered and left out: it matters only for loading that
+implementation's trained cascades unchanged, and the cascade format here is
+our own.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR12
+     - A tilted rectangle's side corners lie one column outside its pixels,
+       so a tilted feature that fills window columns 0 to 19 needs corners at
+       columns -1 and 20. At ``x0 = 0`` the corner ``T(-1, y)`` was not
+       stored, and at ``x0 = 44`` the address rule read ``T(0, y+1)`` in
+       place of ``T(64, y)``.
+     - critical
+     - Tilted corners are allowed in window columns -1 to 20. Column -1
+       reads ``T(0, y-1)`` and column 64 reads ``T(63, y-1)``. Only lane 0
+       of group 0 meets a bank conflict, and it gets an extra fetch.
+     - ``edges`` (cascade with tilted corners at columns -1 and 20); model
+       self-check of every feature type at the window's edges
+   * - DR13
+     - The norms had no rate budget. One square-root unit at a bit a cycle
+       needs 64 cycles for four windows against a shortest group of about 18,
+       and ``classifier_cycles`` left out the wait between groups.
+     - major
+     - ``BUSY_CYCLES`` counts the cycles in which a group waits for its
+       norms. Four square-root units work in parallel, and the variance
+       reads are spread over the row.
+     - ``workload`` (``FIGURE classifier_cycles`` from the counters)
+   * - DR14
+     - A short core reset, after the core finished a read whose acknowledge
+       was already in the ``reg_clk`` synchronizer, let the core repeat the
+       read and reload the read data while the register domain sampled it.
+     - major
+     - After a core reset the core ignores the synchronized request for 16
+       cycles, longer than the in-flight acknowledge and the dropped request
+       take (156 ns at most).
+     - ``handshake_race`` (resets at a sweep of offsets; data is the old or
+       the new value, never a mixture, one acknowledge per request)
+   * - DR15
+     - A core reset just before the SRAM samples a classifier write could
+       write another address, while the replay rule suggested that loading
+       could continue.
+     - major
+     - A core reset clears ``CONTROL.LOADED``, and detection runs only once
+       the CPU has reloaded the cascade and set it again.
+     - ``core_reset`` (``CONTROL`` reads 0 after the reset; the cascade is
+       reloaded)
+   * - DR16
+     - "Detection disabled" was undefined during a tile, so a cascade load
+       could meet running lanes on the classifier SRAMs' port 0.
+     - major
+     - Clearing ``ENABLE`` stops the sequencer after its current group, and
+       the rest of the tile is dropped through its last beat. Cascade writes
+       are refused unless ``STATUS.STOPPED`` is set.
+     - ``errors`` (writes during a tile are refused; ``ENABLE`` cleared in
+       mid-tile)

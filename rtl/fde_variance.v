@@ -1,0 +1,638 @@
+// Window normalization from column sums of pixels and of their squares.
+module fde_variance (
+    input clk,
+    input rst_n,
+    input test_mode,
+    input tile_start,
+    input tile_run,
+    input [6:0] tile_width,
+    input [9:0] tile_rows,
+    input tile_stop,
+    input write_valid,
+    input [9:0] write_row,
+    input [3:0] write_beat,
+    input [127:0] write_upright,
+    input [10:0] rows_written,
+    output reg variance_read,
+    output reg [8:0] variance_address,
+    input variance_grant,
+    input [31:0] variance_pixels,
+    output norms_ready,
+    output [63:0] norms,
+    input norms_take
+);
+
+// 3:2 compressor on 32-bit rows, carry in the upper half
+function [63:0] carry_save;
+    input [31:0] first;
+    input [31:0] second;
+    input [31:0] third;
+    reg [31:0] majority;
+    begin
+        majority = (first & second) | (first & third) | (second & third);
+        carry_save = {majority[30:0], 1'b0, first ^ second ^ third};
+    end
+endfunction
+
+// TILE
+reg active;
+reg [3:0] last_group;
+reg [3:0] last_block;           // block of column W - 1
+reg [9:0] last_row;
+
+wire restart = tile_start || tile_stop;
+wire [6:0] width_past_window = tile_width - 7'd20;
+wire [6:0] width_last_column = tile_width - 7'd1;
+
+always @(posedge clk) begin
+    if (tile_start) begin
+        last_group <= width_past_window[5:2];
+        last_block <= width_last_column[5:2];
+        last_row <= tile_rows - 10'd20;
+    end
+end
+
+always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+        active <= 1'b0;
+    end else if (restart) begin
+        active <= tile_start && tile_run;
+    end
+end
+
+// DECLARATIONS
+reg rows_ready;                 // rows 0 to 19 are in the column sums
+
+reg [9:0] update_row;           // the update makes window row update_row + 1
+reg [4:0] update_block;         // next block to read
+reg update_new;                 // next read is row update_row + 20
+reg [4:0] update_commit;        // blocks written for update_row + 1
+reg pending_old;                // read sampled by the banks at the last edge
+reg pending_new;
+reg [3:0] pending_block;
+reg arrive_old;                 // its data is on variance_pixels
+reg arrive_new;
+reg [3:0] arrive_block;
+
+reg pixel_valid;
+reg pixel_subtract;
+reg pixel_update;
+reg pixel_clear;                // row 0 replaces the sums
+reg pixel_rows_done;            // beat 15 of row 19
+reg [3:0] pixel_block;
+reg [31:0] pixels;
+
+reg [15:0] column_enable;
+reg column_subtract;
+reg column_update;
+reg column_rows_done;
+reg [3:0] column_block;
+reg [51:0] block_sums;          // column block read in the last cycle
+reg [83:0] block_squares;
+reg block_first;                // block g of the group
+reg block_last;                 // block g+5 of the group
+reg block_keep_low;             // lanes keep columns below their index
+reg block_keep_high;            // lanes keep columns from their index on
+
+reg [9:0] sum_row;
+reg [3:0] sum_group;
+reg [3:0] sum_block;
+reg [2:0] sum_offset;           // blocks g to g+5
+reg sum_reading;
+reg sum_busy;                   // from the first read to the hand-over
+reg sum_done;
+reg sum_pending;                // groups of the tile remain to be summed
+reg window_full;                // window sums wait for the radicand stage
+
+reg radicand_busy;
+reg [3:0] radicand_count;
+reg radicand_full;              // radicands wait for the square roots
+reg sqrt_busy;
+reg [2:0] sqrt_count;
+reg norms_valid;
+
+wire [831:0] column_sums;       // 64 x 13 bits
+wire [1343:0] column_squares;   // 64 x 21 bits
+wire [51:0] next_sums;
+wire [83:0] next_squares;
+
+// PIXELS
+// Generator pixels and band reads are registered before they are squared,
+// because the band data comes from capture flops beside the far banks.
+wire build_write = active && write_valid && write_row < 10'd20;
+wire [31:0] write_pixels = {write_upright[121:114], write_upright[89:82], write_upright[57:50], write_upright[25:18]};
+
+always @(posedge clk) begin
+    pixels <= build_write ? write_pixels : variance_pixels;
+end
+
+always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+        pixel_valid <= 1'b0;
+        pixel_subtract <= 1'b0;
+        pixel_update <= 1'b0;
+        pixel_clear <= 1'b0;
+        pixel_rows_done <= 1'b0;
+        pixel_block <= 4'd0;
+    end else if (restart) begin
+        pixel_valid <= 1'b0;
+        pixel_update <= 1'b0;
+        pixel_rows_done <= 1'b0;
+    end else begin
+        pixel_valid <= build_write || arrive_old || arrive_new;
+        pixel_subtract <= arrive_old;
+        pixel_update <= arrive_new;
+        pixel_clear <= build_write && write_row == 10'd0;
+        pixel_rows_done <= build_write && write_row == 10'd19 && write_beat == 4'd15;
+        pixel_block <= build_write ? write_beat : arrive_block;
+    end
+end
+
+// COLUMN READ
+// Pixel writes and window sums share one read port. Two writes to one block
+// are always at least two cycles apart, so a read never misses a write.
+wire [3:0] read_block = pixel_valid ? pixel_block : sum_block;
+wire [51:0] read_sums = column_sums[52*read_block +: 52];
+wire [83:0] read_squares = column_squares[84*read_block +: 84];
+wire sum_start;
+wire sum_read = (sum_start || sum_reading) && !pixel_valid;
+wire sum_last = sum_offset == 3'd5;
+
+always @(posedge clk) begin
+    if (pixel_valid && pixel_clear) begin
+        block_sums <= 52'd0;
+        block_squares <= 84'd0;
+    end else begin
+        block_sums <= read_sums;
+        block_squares <= read_squares;
+    end
+    block_first <= sum_read && sum_offset == 3'd0;
+    block_keep_low <= sum_read && sum_offset != 3'd0;
+    block_keep_high <= sum_read && !sum_last;
+end
+
+// COLUMN WRITES
+genvar column;
+generate
+    for (column = 0; column < 4; column = column + 1) begin : g_column
+        wire [7:0] pixel = pixels[8*column +: 8];
+        wire [15:0] square = pixel * pixel;
+        reg [12:0] pixel_term;
+        reg [20:0] square_term;
+
+        // a subtract adds the complement and a carry below bit 0
+        always @(posedge clk) begin
+            pixel_term <= {5'd0, pixel} ^ {13{pixel_subtract}};
+            square_term <= {5'd0, square} ^ {21{pixel_subtract}};
+        end
+
+        wire [13:0] pixel_total = {block_sums[13*column +: 13], 1'b1} + {pixel_term, column_subtract};
+        wire [21:0] square_total = {block_squares[21*column +: 21], 1'b1} + {square_term, column_subtract};
+        assign next_sums[13*column +: 13] = pixel_total[13:1];
+        assign next_squares[21*column +: 21] = square_total[21:1];
+    end
+endgenerate
+
+always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+        column_enable <= 16'd0;
+        column_subtract <= 1'b0;
+        column_update <= 1'b0;
+        column_rows_done <= 1'b0;
+        column_block <= 4'd0;
+        block_last <= 1'b0;
+        rows_ready <= 1'b0;
+    end else if (restart) begin
+        column_enable <= 16'd0;
+        column_update <= 1'b0;
+        column_rows_done <= 1'b0;
+        block_last <= 1'b0;
+        rows_ready <= 1'b0;
+    end else begin
+        column_enable <= pixel_valid ? 16'd1 << pixel_block : 16'd0;
+        column_subtract <= pixel_subtract;
+        column_update <= pixel_valid && pixel_update;
+        column_rows_done <= pixel_valid && pixel_rows_done;
+        column_block <= pixel_block;
+        block_last <= sum_read && sum_last;
+        if (column_rows_done) begin
+            rows_ready <= 1'b1;
+        end
+    end
+end
+
+// COLUMN SUMS
+// One clock gate per block of four columns. Its enable is a flop, so the
+// block takes next_sums in the cycle after the write was registered.
+genvar block;
+generate
+    for (block = 0; block < 16; block = block + 1) begin : g_block
+        wire block_clock;
+        reg [51:0] sums;
+        reg [83:0] squares;
+
+        fde_clock_gate u_gate (
+            .clk(clk),
+            .enable(column_enable[block]),
+            .test_mode(test_mode),
+            .gated_clk(block_clock)
+        );
+
+        always @(posedge block_clock) begin
+            sums <= next_sums;
+            squares <= next_squares;
+        end
+
+        assign column_sums[52*block +: 52] = sums;
+        assign column_squares[84*block +: 84] = squares;
+    end
+endgenerate
+
+// ROW UPDATE READS
+// Block k of the columns is free once the sums have moved past group k of
+// the row, because no later group of that row reads it. The read of row
+// y0 + 20 waits one cycle after the read of row y0, which keeps the two
+// writes of a block apart.
+wire read_done = variance_read && variance_grant;
+wire [4:0] request_block = (read_done && update_new) ? update_block + 5'd1 : update_block;
+wire [10:0] update_source = {1'b0, update_row} + 11'd20;
+wire request_free = sum_row != update_row || request_block < {1'b0, sum_group};
+wire request_old = active && update_row != last_row && request_block <= {1'b0, last_block} && rows_written > update_source && request_free;
+
+always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+        update_row <= 10'd0;
+        update_block <= 5'd0;
+        update_new <= 1'b0;
+        update_commit <= 5'd0;
+        pending_old <= 1'b0;
+        pending_new <= 1'b0;
+        pending_block <= 4'd0;
+        arrive_old <= 1'b0;
+        arrive_new <= 1'b0;
+        arrive_block <= 4'd0;
+        variance_read <= 1'b0;
+        variance_address <= 9'd0;
+    end else if (restart) begin
+        update_row <= 10'd0;
+        update_block <= 5'd0;
+        update_new <= 1'b0;
+        update_commit <= 5'd0;
+        pending_old <= 1'b0;
+        pending_new <= 1'b0;
+        arrive_old <= 1'b0;
+        arrive_new <= 1'b0;
+        variance_read <= 1'b0;
+    end else begin
+        pending_old <= read_done && !update_new;
+        pending_new <= read_done && update_new;
+        pending_block <= update_block[3:0];
+        arrive_old <= pending_old;
+        arrive_new <= pending_new;
+        arrive_block <= pending_block;
+
+        if (read_done && !update_new) begin
+            update_new <= 1'b1;
+            variance_read <= 1'b0;
+            variance_address <= {update_source[4:0], update_block[3:0]};
+        end else if (update_new && !variance_read) begin
+            variance_read <= 1'b1;
+        end else if (!variance_read || read_done) begin
+            update_new <= 1'b0;
+            update_block <= request_block;
+            variance_read <= request_old;
+            variance_address <= {update_row[4:0], request_block[3:0]};
+        end
+
+        if (column_update) begin
+            if (column_block == last_block) begin
+                update_row <= update_row + 10'd1;
+                update_block <= 5'd0;
+                update_commit <= 5'd0;
+            end else begin
+                update_commit <= {1'b0, column_block} + 5'd1;
+            end
+        end
+    end
+end
+
+// WINDOW SUM CONTROL
+wire [4:0] sum_reach = {1'b0, sum_group} + 5'd5;
+wire sum_columns_ready = sum_row == update_row || update_commit > sum_reach;
+wire sum_handover = sum_done && !window_full;
+assign sum_start = sum_pending && !sum_busy && rows_ready && sum_columns_ready;
+
+always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+        sum_row <= 10'd0;
+        sum_group <= 4'd0;
+        sum_block <= 4'd0;
+        sum_offset <= 3'd0;
+        sum_reading <= 1'b0;
+        sum_busy <= 1'b0;
+        sum_done <= 1'b0;
+        sum_pending <= 1'b0;
+    end else if (restart) begin
+        sum_row <= 10'd0;
+        sum_group <= 4'd0;
+        sum_block <= 4'd0;
+        sum_offset <= 3'd0;
+        sum_reading <= 1'b0;
+        sum_busy <= 1'b0;
+        sum_done <= 1'b0;
+        sum_pending <= tile_start && tile_run;
+    end else begin
+        if (sum_read && !sum_last) begin
+            sum_reading <= 1'b1;
+            sum_busy <= 1'b1;
+            sum_offset <= sum_offset + 3'd1;
+            sum_block <= sum_block + 4'd1;
+        end else if (sum_read) begin
+            sum_reading <= 1'b0;
+            sum_offset <= 3'd0;
+            if (sum_group != last_group) begin
+                sum_group <= sum_group + 4'd1;
+                sum_block <= sum_group + 4'd1;
+            end else begin
+                sum_group <= 4'd0;
+                sum_block <= 4'd0;
+                if (sum_row == last_row) begin
+                    sum_pending <= 1'b0;
+                end else begin
+                    sum_row <= sum_row + 10'd1;
+                end
+            end
+        end
+
+        if (block_last) begin
+            sum_done <= 1'b1;
+        end else if (sum_handover) begin
+            sum_done <= 1'b0;
+            sum_busy <= 1'b0;
+        end
+    end
+end
+
+// WINDOW SUMS
+// Lane l adds columns 4g+l to 4g+l+19, so it drops the first l columns of
+// block g and keeps the first l columns of block g+5. The sum of squares is
+// split at bit 12 with the carry of the low half added one cycle later. In
+// a cycle without a block the totals add zero and keep their value.
+wire [67:0] window_sums;        // 4 x 17 bits
+wire [99:0] window_squares;     // 4 x 25 bits
+
+genvar lane;
+genvar term;
+generate
+    for (lane = 0; lane < 4; lane = lane + 1) begin : g_window
+        wire [51:0] kept_sums;
+        wire [83:0] kept_squares;
+
+        for (term = 0; term < 4; term = term + 1) begin : g_term
+            wire keep = term >= lane ? block_keep_high : block_keep_low;
+            assign kept_sums[13*term +: 13] = keep ? block_sums[13*term +: 13] : 13'd0;
+            assign kept_squares[21*term +: 21] = keep ? block_squares[21*term +: 21] : 21'd0;
+        end
+
+        reg [16:0] total_sum;
+        reg [11:0] total_low;
+        reg [2:0] total_carry;
+        reg [12:0] total_high;
+        reg [16:0] window_sum;
+        reg [24:0] window_square;
+
+        wire [16:0] sum_base = block_first ? 17'd0 : total_sum;
+        wire [11:0] low_base = block_first ? 12'd0 : total_low;
+        wire [12:0] high_base = block_first ? 13'd0 : total_high;
+        wire [2:0] carry_base = block_first ? 3'd0 : total_carry;
+        wire [16:0] sum_next = sum_base + kept_sums[12:0] + kept_sums[25:13] + kept_sums[38:26] + kept_sums[51:39];
+        wire [14:0] low_next = low_base + kept_squares[11:0] + kept_squares[32:21] + kept_squares[53:42] + kept_squares[74:63];
+        wire [12:0] high_next = high_base + carry_base + kept_squares[20:12] + kept_squares[41:33] + kept_squares[62:54] + kept_squares[83:75];
+
+        always @(posedge clk) begin
+            total_sum <= sum_next;
+            total_low <= low_next[11:0];
+            total_carry <= low_next[14:12];
+            total_high <= high_next;
+            if (sum_handover) begin
+                window_sum <= total_sum;
+                window_square <= {total_high + {10'd0, total_carry}, total_low};
+            end
+        end
+
+        assign window_sums[17*lane +: 17] = window_sum;
+        assign window_squares[25*lane +: 25] = window_square;
+    end
+endgenerate
+
+// RADICAND
+// One datapath serves the lanes in ten steps. For lane l, step 2l adds the
+// rows of S times the low nine bits of S in carry-save form, step 2l+1 the
+// rows of the high eight bits, step 2l+2 forms 400 Q - S^2 with the low
+// half resolved and step 2l+3 resolves the high half.
+wire [2:0] radicand_lane = radicand_count[3:1];
+wire radicand_high = radicand_count[0];
+wire [2:0] finish_lane = radicand_lane - 3'd1;
+wire [16:0] lane_sum = window_sums[17*radicand_lane[1:0] +: 17];
+wire [24:0] lane_square = window_squares[25*finish_lane[1:0] +: 25];
+wire [8:0] digits = radicand_high ? {1'b0, lane_sum[16:9]} : lane_sum[8:0];
+wire [31:0] lane_shifted = radicand_high ? {6'd0, lane_sum, 9'd0} : {15'd0, lane_sum};
+
+reg [31:0] square_sum;          // S^2 so far, carry-save
+reg [31:0] square_carry;
+reg [15:0] finish_sum;          // high half of 400 Q - S^2, carry-save
+reg [15:0] finish_carry;
+reg [15:0] finish_low;
+reg finish_low_carry;
+
+wire [287:0] rows;
+genvar row;
+generate
+    for (row = 0; row < 9; row = row + 1) begin : g_row
+        assign rows[32*row +: 32] = digits[row] ? lane_shifted << row : 32'd0;
+    end
+endgenerate
+
+wire [31:0] held_sum = radicand_high ? square_sum : 32'd0;
+wire [31:0] held_carry = radicand_high ? square_carry : 32'd0;
+wire [63:0] level_1a = carry_save(rows[31:0], rows[63:32], rows[95:64]);
+wire [63:0] level_1b = carry_save(rows[127:96], rows[159:128], rows[191:160]);
+wire [63:0] level_1c = carry_save(rows[223:192], rows[255:224], rows[287:256]);
+wire [63:0] level_2a = carry_save(level_1a[31:0], level_1a[63:32], level_1b[31:0]);
+wire [63:0] level_2b = carry_save(level_1b[63:32], level_1c[31:0], level_1c[63:32]);
+wire [63:0] level_3a = carry_save(level_2a[31:0], level_2a[63:32], level_2b[31:0]);
+wire [63:0] level_3b = carry_save(level_2b[63:32], held_sum, held_carry);
+wire [63:0] level_4 = carry_save(level_3a[31:0], level_3a[63:32], level_3b[31:0]);
+wire [63:0] level_5 = carry_save(level_4[31:0], level_4[63:32], level_3b[63:32]);
+
+// 400 Q - S^2 = 256 Q + 128 Q + 16 Q + ~sum + ~carry + 2
+wire [63:0] finish_1a = carry_save({lane_square[23:0], 8'd0}, {lane_square, 7'd0}, {3'd0, lane_square, 4'd0});
+wire [63:0] finish_1b = carry_save(~square_sum, ~square_carry, 32'd2);
+wire [63:0] finish_2 = carry_save(finish_1a[31:0], finish_1a[63:32], finish_1b[31:0]);
+wire [63:0] finish_3 = carry_save(finish_2[31:0], finish_2[63:32], finish_1b[63:32]);
+wire [16:0] low_half = {1'b0, finish_3[15:0]} + {1'b0, finish_3[47:32]};
+wire [16:0] high_total = {finish_sum, 1'b1} + {finish_carry, finish_low_carry};
+wire [15:0] high_half = high_total[16:1];
+
+always @(posedge clk) begin
+    square_sum <= level_5[31:0];
+    square_carry <= level_5[63:32];
+    finish_sum <= finish_3[31:16];
+    finish_carry <= finish_3[63:48];
+    finish_low <= low_half[15:0];
+    finish_low_carry <= low_half[16];
+end
+
+wire [127:0] radicands;
+
+generate
+    for (lane = 0; lane < 4; lane = lane + 1) begin : g_radicand
+        reg [31:0] radicand;
+
+        always @(posedge clk) begin
+            if (radicand_high && finish_lane == lane) begin
+                radicand <= {high_half, finish_low};
+            end
+        end
+
+        assign radicands[32*lane +: 32] = radicand;
+    end
+endgenerate
+
+// RADICAND AND SQUARE ROOT CONTROL
+// The radicand stage may start in the cycle a square root takes the
+// radicands, since its first radicand write comes three cycles later.
+wire sqrt_start = radicand_full && !norms_valid && !sqrt_busy;
+wire radicand_start = window_full && !radicand_busy && (!radicand_full || sqrt_start);
+wire sqrt_last = sqrt_busy && sqrt_count == 3'd7;
+
+always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+        window_full <= 1'b0;
+        radicand_busy <= 1'b0;
+        radicand_count <= 4'd0;
+        radicand_full <= 1'b0;
+        sqrt_busy <= 1'b0;
+        sqrt_count <= 3'd0;
+        norms_valid <= 1'b0;
+    end else if (restart) begin
+        window_full <= 1'b0;
+        radicand_busy <= 1'b0;
+        radicand_count <= 4'd0;
+        radicand_full <= 1'b0;
+        sqrt_busy <= 1'b0;
+        sqrt_count <= 3'd0;
+        norms_valid <= 1'b0;
+    end else begin
+        if (sum_handover) begin
+            window_full <= 1'b1;
+        end else if (radicand_count == 4'd8) begin
+            window_full <= 1'b0;
+        end
+
+        if (radicand_start) begin
+            radicand_busy <= 1'b1;
+        end else if (radicand_count == 4'd9) begin
+            radicand_busy <= 1'b0;
+        end
+
+        if (radicand_count == 4'd9) begin
+            radicand_count <= 4'd0;
+        end else if (radicand_start || radicand_busy) begin
+            radicand_count <= radicand_count + 4'd1;
+        end
+
+        if (radicand_count == 4'd9) begin
+            radicand_full <= 1'b1;
+        end else if (sqrt_start) begin
+            radicand_full <= 1'b0;
+        end
+
+        if (sqrt_start || sqrt_busy) begin
+            sqrt_count <= sqrt_count + 3'd1;
+        end
+
+        if (sqrt_start) begin
+            sqrt_busy <= 1'b1;
+        end else if (sqrt_last) begin
+            sqrt_busy <= 1'b0;
+        end
+
+        if (sqrt_last) begin
+            norms_valid <= 1'b1;
+        end else if (norms_take) begin
+            norms_valid <= 1'b0;
+        end
+    end
+end
+
+assign norms_ready = norms_valid;
+
+// SQUARE ROOTS
+// Two root bits a cycle in radix 4. With root r and remainder R the next
+// digit d is the largest with 16 R + b - (8 r d + d^2) >= 0, where b is the
+// next four radicand bits. The trials for d = 1, 2 and 3 run in parallel,
+// the last one against 8 t + 1 with t = 3 r + 1 kept in a register. The
+// first digit comes from the top four radicand bits alone.
+generate
+    for (lane = 0; lane < 4; lane = lane + 1) begin : g_root
+        reg [31:0] shifted;
+        reg [16:0] remainder;
+        reg [15:0] root;
+        reg [15:0] triple;
+        reg flat;
+        wire [31:0] radicand = radicands[32*lane +: 32];
+        wire [3:0] top = radicand[31:28];
+        wire [1:0] first_digit = top >= 4'd9 ? 2'd3 : top >= 4'd4 ? 2'd2 : {1'b0, top != 4'd0};
+        wire [3:0] first_square = {first_digit == 2'd3, first_digit == 2'd2, 1'b0, first_digit[0]};
+        wire [3:0] first_triple = {1'b0, first_digit, 1'b0} + {2'd0, first_digit} + 4'd1;
+
+        wire [20:0] partial = {remainder, shifted[31:28]};
+        wire [21:0] trial_one = {1'b0, partial} - {3'd0, root, 3'b001};
+        wire [21:0] trial_two = {1'b0, partial} - {2'd0, root, 4'b0100};
+        wire [21:0] trial_three = {1'b0, partial} - {3'd0, triple, 3'b001};
+        wire fits_one = !trial_one[21];
+        wire fits_two = !trial_two[21];
+        wire fits_three = !trial_three[21];
+        wire [1:0] digit = fits_three ? 2'd3 : fits_two ? 2'd2 : {1'b0, fits_one};
+        wire [15:0] triple_base = {triple[13:0], 2'b00};
+
+        always @(posedge clk) begin
+            shifted <= sqrt_start ? {radicand[27:0], 4'd0} : {shifted[27:0], 4'd0};
+
+            if (sqrt_start) begin
+                remainder <= {13'd0, top - first_square};
+                triple <= {12'd0, first_triple};
+            end else if (fits_three) begin
+                remainder <= trial_three[16:0];
+                triple <= triple_base + 16'd6;
+            end else if (fits_two) begin
+                remainder <= trial_two[16:0];
+                triple <= triple_base + 16'd3;
+            end else if (fits_one) begin
+                remainder <= trial_one[16:0];
+                triple <= triple_base;
+            end else begin
+                remainder <= partial[16:0];
+                triple <= triple_base - 16'd3;
+            end
+
+            if (sqrt_start) begin
+                flat <= radicand == 32'd0;
+            end
+
+            // a flat window has D = 0 and takes 400 instead of a zero root
+            if (sqrt_start) begin
+                root <= {14'd0, first_digit};
+            end else if (sqrt_last && flat) begin
+                root <= 16'd400;
+            end else if (sqrt_busy) begin
+                root <= {root[13:0], digit};
+            end
+        end
+
+        assign norms[16*lane +: 16] = root;
+    end
+endgenerate
+
+endmodule

@@ -368,7 +368,10 @@ shift    test_mode = 1, scan_en = 1     both 40.0 ns
 Each domain has its own active-low reset (``rst_n`` and ``reg_rst_n``),
 asserted asynchronously and released through a two-flop synchronizer. In
 test mode the synchronizer is bypassed, so the reset pins of the registers
-come from the port.
+come from the port. The registers of a domain leave reset at the second
+rising edge of its clock after its reset pin rises. So ``pix_ready`` rises no
+earlier than the third ``clk`` edge after ``rst_n`` rises, and ``reg_ack`` no
+earlier than the third ``reg_clk`` edge after ``reg_rst_n`` rises.
 
 A core reset alone:
 

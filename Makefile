@@ -1,0 +1,93 @@
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+
+# TOOLS
+OPENROAD := openroad -no_init -exit
+YOSYS := yosys -q
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+export YOSYS_MAX_THREADS := 8
+
+# FLOW
+BUILD := build/flow
+RTL_LIST ?= rtl/files.f
+export RTL_LIST
+
+RTL_FILES = $(shell grep -v '^\s*\(#\|$$\)' $(RTL_LIST) 2>/dev/null)
+COMMON = flow/settings.tcl flow/common.tcl
+SDC = constraints/fde_func.sdc
+STAGE = flow/stage.sh
+
+.PHONY: flow lib synth floorplan pdn global-place place place-report
+
+flow: place-report
+
+lib:
+	@$(STAGE) lib $(BUILD)/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib "flow/sram_lib.tcl flow/settings.tcl" \
+	    tclsh flow/sram_lib.tcl
+
+synth:
+	@test -f $(RTL_LIST) || { echo "synth: $(RTL_LIST) is missing"; exit 1; }
+	@$(STAGE) synth $(BUILD)/synth.v "flow/synth.tcl flow/settings.tcl $(RTL_LIST) $(RTL_FILES)" \
+	    $(YOSYS) -l $(BUILD)/logs/synth.yosys.log -c flow/synth.tcl
+	@grep -m1 -A12 'cells$$' $(BUILD)/reports/synth_stat.rpt | head -1
+
+floorplan: lib synth
+	@$(STAGE) floorplan $(BUILD)/floorplan.odb \
+	    "flow/floorplan.tcl flow/scan_swap.tcl $(COMMON) $(SDC) $(BUILD)/lib.stamp $(BUILD)/synth.stamp" \
+	    $(OPENROAD) flow/floorplan.tcl
+
+pdn: floorplan
+	@$(STAGE) pdn $(BUILD)/pdn.odb "flow/pdn.tcl $(COMMON) $(BUILD)/floorplan.stamp" \
+	    $(OPENROAD) flow/pdn.tcl
+
+global-place: pdn
+	@$(STAGE) global_place $(BUILD)/global_place.odb \
+	    "flow/global_place.tcl $(COMMON) $(SDC) $(BUILD)/pdn.stamp" \
+	    $(OPENROAD) flow/global_place.tcl
+
+place: global-place
+	@$(STAGE) place $(BUILD)/place.odb "flow/place.tcl $(COMMON) $(SDC) $(BUILD)/global_place.stamp" \
+	    $(OPENROAD) flow/place.tcl
+
+place-report: place
+	@$(STAGE) place_report $(BUILD)/reports/place.summary.rpt \
+	    "flow/report.tcl $(COMMON) $(SDC) $(BUILD)/place.stamp" \
+	    env STAGE=place $(OPENROAD) flow/report.tcl
+	@for mode in func shift; do \
+	    $(STAGE) place_$$mode $(BUILD)/reports/place.$$mode.check_setup.rpt \
+	        "flow/check_mode.tcl $(COMMON) constraints/fde_$$mode.sdc $(BUILD)/place.stamp" \
+	        env STAGE=place MODE=$$mode $(OPENROAD) flow/check_mode.tcl || exit 1; \
+	done
+	@$(STAGE) place_image $(BUILD)/reports/place.png \
+	    "flow/layout_image.py $(BUILD)/place.stamp" \
+	    $(KLAYOUT_PYTHON) flow/layout_image.py $(BUILD)/place.def $(BUILD)/reports/place.png
+	@cat $(BUILD)/reports/place.summary.rpt
+
+# CHECKS
+.PHONY: check-floorplan check-floorplan-bad
+
+FLOORPLAN_BAD := tests/cases/floorplan_bad
+
+check-floorplan: place
+	$(OPENROAD) scripts/check_floorplan.tcl
+
+# A bad case passes only if the check fails on it for the expected reason
+define expect_failure
+	@mkdir -p $(BUILD)/logs
+	@if env $(2) $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/logs/check_floorplan_$(1).log 2>&1; then \
+	    echo "$(1): the floorplan check passed a bad case"; exit 1; \
+	fi; \
+	grep -q '^FAIL.*$(3)' $(BUILD)/logs/check_floorplan_$(1).log || \
+	    { echo "$(1): the check failed, but not on '$(3)'"; exit 1; }; \
+	echo "$(1): rejected, $$(grep -c '^FAIL' $(BUILD)/logs/check_floorplan_$(1).log) failures"
+endef
+
+check-floorplan-bad:
+	$(call expect_failure,bad_database,FLOORPLAN_DB=$(FLOORPLAN_BAD)/fde_bad.def,the north row is R0)
+	$(call expect_failure,bad_settings,FLOORPLAN_DB=$(FLOORPLAN_BAD)/fde_bad.def FLOORPLAN_SETTINGS=$(FLOORPLAN_BAD)/settings_met5.tcl,signal routing layers)
+
+# HOUSEKEEPING
+.PHONY: clean-flow
+
+clean-flow:
+	rm -rf $(BUILD)

@@ -1,0 +1,205 @@
+source flow/common.tcl
+
+# NETLIST
+read_views
+read_verilog $build/synth.v
+link_design $design
+dont_use_cells
+source flow/scan_swap.tcl
+
+# OUTLINE
+initialize_floorplan -site $site \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_margin $core_margin \
+        [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
+make_tracks
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set grid [[ord::get_db_tech] getManufacturingGrid]
+proc microns {value} { return [expr {double($value) / $::dbu}] }
+proc units {value} { return [expr {round($value * $::dbu)}] }
+
+# Rows and sites count from the core's corner as the tool snapped it
+set core [$block getCoreArea]
+set core_x [microns [$core xMin]]
+set core_y [microns [$core yMin]]
+proc snap {value origin pitch} {
+    return [expr {$origin + round(($value - $origin) / $pitch) * $pitch}]
+}
+proc snap_up {value origin pitch} {
+    return [expr {$origin + ceil(($value - $origin) / $pitch - 1e-6) * $pitch}]
+}
+
+# MACRO SLOTS
+# Banks 0 and 1 of each image sit west of the classifier column and banks 2
+# and 3 east of it. Upright banks and the low classifier word form the north
+# row, tilted banks and the high word the south row.
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $sram_master} { lappend macros $inst }
+}
+if {[llength $macros] != 2 * $macro_columns} {
+    error "expected [expr {2 * $macro_columns}] $sram_master instances, found [llength $macros]"
+}
+array set slot {}
+foreach inst $macros {
+    set name [$inst getName]
+    if {[regexp {u_band[./]u_(upright|tilted)_([0-3])[./]u_macro$} $name -> image bank]} {
+        set row [expr {$image eq "upright" ? "north" : "south"}]
+        set column [expr {$bank < 2 ? $bank : $bank + 1}]
+    } elseif {[regexp {u_classifiers[./]u_(low|high)[./]u_macro$} $name -> half]} {
+        set row [expr {$half eq "low" ? "north" : "south"}]
+        set column 2
+    } else {
+        error "$name: SRAM without a slot"
+    }
+    if {[info exists slot($row,$column)]} { error "$name: slot $row $column taken twice" }
+    set slot($row,$column) $inst
+}
+
+# MACRO ROWS
+set master [[lindex $macros 0] getMaster]
+set macro_width [microns [$master getWidth]]
+set macro_height [microns [$master getHeight]]
+set row_span [expr {$macro_columns * $macro_width + ($macro_columns - 1) * $macro_gap}]
+
+proc row_bottom {target} {
+    global core_y row_height macro_height macro_top_grid macro_top_offset
+    global macro_top_tolerance macro_search_rows
+    set nearest [expr {round(($target - $core_y) / $row_height)}]
+    set best {}
+    for {set step -$macro_search_rows} {$step <= $macro_search_rows} {incr step} {
+        set bottom [expr {$core_y + ($nearest + $step) * $row_height}]
+        set residue [expr {fmod($bottom + $macro_height - $macro_top_offset, $macro_top_grid)}]
+        set error [expr {min($residue, $macro_top_grid - $residue)}]
+        if {$best eq "" || $error < [lindex $best 1] - 1e-6} { set best [list $bottom $error] }
+    }
+    lassign $best bottom error
+    if {$error > $macro_top_tolerance} {
+        error "no row near $target puts the SRAM top edge within $macro_top_tolerance um of the routing offset"
+    }
+    puts [format "macro row at %.2f um, top edge %.2f um off the offset" $bottom $error]
+    return $bottom
+}
+set bottom(south) [row_bottom $channel_south]
+set bottom(north) [row_bottom [expr {$die_height - $channel_north - $macro_height}]]
+
+foreach row {north south} {
+    set x [snap [expr {($die_width - $row_span) / 2}] $core_x $site_width]
+    for {set column 0} {$column < $macro_columns} {incr column} {
+        set inst $slot($row,$column)
+        $inst setOrient [dict get $macro_orient $row]
+        $inst setLocation [units $x] [units $bottom($row)]
+        $inst setPlacementStatus FIRM
+        set halo [units $macro_halo]
+        odb::dbBox_create $inst $halo $halo $halo $halo
+        set x [snap_up [expr {$x + $macro_width + $macro_gap}] $core_x $site_width]
+    }
+}
+
+# MACRO LEGALITY
+set boxes {}
+foreach inst $macros {
+    set box [$inst getBBox]
+    set name [$inst getName]
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+        [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+        error "$name lies outside the core"
+    }
+    foreach value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
+        if {$value % [expr {int($grid)}] != 0} { error "$name is off the manufacturing grid" }
+    }
+    foreach other $boxes {
+        lassign $other other_name x1 y1 x2 y2
+        if {[$box xMin] < $x2 && $x1 < [$box xMax] && [$box yMin] < $y2 && $y1 < [$box yMax]} {
+            error "$name overlaps $other_name"
+        }
+    }
+    lappend boxes [list $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+# SIDE GAPS
+# Soft blockages keep general logic out of the gaps between SRAMs, where the
+# port-1 data and the address drivers have to pass.
+foreach row {north south} {
+    for {set column 1} {$column < $macro_columns} {incr column} {
+        set west [$slot($row,[expr {$column - 1}]) getBBox]
+        set east [$slot($row,$column) getBBox]
+        set blockage [odb::dbBlockage_create $block [$west xMax] [$west yMin] [$east xMin] [$west yMax]]
+        $blockage setSoft
+    }
+}
+
+# SUPPLIES
+add_global_connection -net $power_net -pin_pattern {^(VPWR|VPB|vccd1)$} -power
+add_global_connection -net $ground_net -pin_pattern {^(VGND|VNB|vssd1)$} -ground
+
+# TAPS
+tapcell -distance $tap_distance -tapcell_master $tap_cell \
+    -halo_width_x $macro_halo -halo_width_y $macro_halo
+connect_supplies
+
+# PINS
+proc ordered_ports {names} {
+    set found {}
+    foreach base $names {
+        set bits {}
+        foreach bterm [[ord::get_db_block] getBTerms] {
+            set name [$bterm getName]
+            if {$name eq $base} {
+                lappend bits [list -1 $name]
+            } elseif {[regexp {^(.*)\[([0-9]+)\]$} $name -> stem index] && $stem eq $base} {
+                lappend bits [list $index $name]
+            }
+        }
+        if {![llength $bits]} { error "no port matches $base" }
+        foreach bit [lsort -integer -index 0 $bits] { lappend found [lindex $bit 1] }
+    }
+    return $found
+}
+
+proc place_row {names centre edge_y pitch space} {
+    global pin_layer pin_width pin_depth
+    set count 0
+    foreach group $names { incr count [llength $group] }
+    set span [expr {($count - 1) * $pitch + ([llength $names] - 1) * $space}]
+    set tracks [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer $pin_layer]]
+    set origin [microns [lindex [$tracks getGridX] 0]]
+    set x [snap [expr {$centre - $span / 2}] $origin $pitch]
+    set placed {}
+    foreach group $names {
+        foreach name $group {
+            place_pin -pin_name $name -layer $pin_layer -location [list $x $edge_y] \
+                -pin_size [list $pin_width $pin_depth] -force_to_die_boundary
+            lappend placed $name
+            set x [expr {$x + $pitch}]
+        }
+        set x [expr {$x - $pitch + $space}]
+    }
+    return $placed
+}
+
+set gap_west [$slot(north,1) getBBox]
+set gap_east [$slot(north,2) getBBox]
+set north_centre [microns [expr {([$gap_west xMax] + [$gap_east xMin]) / 2}]]
+set south_centre [microns [expr {([[$slot(south,2) getBBox] xMin] + [[$slot(south,2) getBBox] xMax]) / 2}]]
+
+set placed [place_row [list [ordered_ports $pins_north]] $north_centre \
+    [expr {$die_height - $pin_depth / 2}] $pin_pitch_north 0]
+lappend placed {*}[place_row [list [ordered_ports $pins_south_west] [ordered_ports $pins_south_middle] \
+    [ordered_ports $pins_south_east]] $south_centre [expr {$pin_depth / 2}] $pin_pitch_south $pin_group_space]
+
+set unplaced {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    if {[$bterm getName] ni $placed} { lappend unplaced [$bterm getName] }
+}
+if {[llength $unplaced]} { error "ports without a place: $unplaced" }
+
+# CONSTRAINTS
+read_constraints $sdc_func
+check_constraints floorplan
+
+report_design_area
+write_db $build/floorplan.odb

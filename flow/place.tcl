@@ -1,0 +1,87 @@
+source flow/common.tcl
+
+read_views
+read_db $build/global_place.odb
+dont_use_cells
+read_constraints $sdc_func
+set_parasitic_layers
+
+set_placement_padding -global -left $place_pad -right $place_pad
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# PORT BUFFERS
+estimate_parasitics -placement
+buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4
+
+# REPAIR
+# Both corners are loaded, so slew, capacitance and fanout are repaired at
+# ss and ff together with the run-time SRAM view.
+repair_design
+connect_supplies
+
+# SETUP
+repair_timing -setup -setup_margin $setup_margin
+connect_supplies
+
+# SRAM PIN DRIVERS
+# The address and mask pins need a strong driver close by. Each pin that is
+# not driven by an sram_driver within sram_driver_reach gets one just outside
+# the halo, on the side of the SRAM that carries the pin. Tied pins are left.
+set reach [expr {round($sram_driver_reach * [[ord::get_db_block] getDbUnitsPerMicron])}]
+set offset [expr {round(($macro_halo + $row_height) * [[ord::get_db_block] getDbUnitsPerMicron])}]
+set added 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $sram_master} continue
+    set macro [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+        if {![regexp {^(addr[01]|wmask0)\[} [[$iterm getMTerm] getName]]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        set pin [$iterm getBBox]
+        set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+        set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+        set driver [lindex [$net getITerms] 0]
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} { set driver $other }
+        }
+        if {![$driver isOutputSignal]} continue
+        set driver_cell [[[$driver getInst] getMaster] getName]
+        if {$driver_cell eq [lindex $tie_cell 0]} continue
+        set source [[$driver getInst] getBBox]
+        set distance [expr {abs(([$source xMin] + [$source xMax]) / 2 - $x) +
+                            abs(([$source yMin] + [$source yMax]) / 2 - $y)}]
+        if {$driver_cell eq $sram_driver && $distance <= $reach} continue
+        set sides [list [expr {$x - [$macro xMin]}] west [expr {[$macro xMax] - $x}] east \
+            [expr {$y - [$macro yMin]}] south [expr {[$macro yMax] - $y}] north]
+        switch [lindex [lsort -integer -stride 2 -index 0 $sides] 1] {
+            west { set x [expr {[$macro xMin] - $offset}] }
+            east { set x [expr {[$macro xMax] + $offset}] }
+            south { set y [expr {[$macro yMin] - $offset}] }
+            north { set y [expr {[$macro yMax] + $offset}] }
+        }
+        set name [regsub -all {[^A-Za-z0-9_]} "[$inst getName]_[[$iterm getMTerm] getName]" _]
+        insert_buffer -load_pins [list [$inst getName]/[[$iterm getMTerm] getName]] \
+            -buffer_cell $sram_driver -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name drive_$name -net_name ${name}_driven
+        incr added
+    }
+}
+puts "SRAM pin drivers: $added added"
+connect_supplies
+
+# LEGALIZATION
+# Legalizing moves some repair buffers far from their loads, so the design
+# is repaired once more and legalized again.
+detailed_placement
+estimate_parasitics -placement
+repair_design
+detailed_placement
+tee -file $reports/place.check_placement.rpt -variable log {check_placement -verbose}
+connect_supplies
+foreach net [list $power_net $ground_net] {
+    check_power_grid -net $net -error_file $reports/place.$net.rpt
+}
+check_constraints place
+
+write_db $build/place.odb
+write_def $build/place.def

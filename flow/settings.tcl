@@ -1,0 +1,100 @@
+# ALL STAGES
+set design fde
+set threads 8
+set sram_master sky130_sram_2kbyte_1rw1r_32x512_8
+set corner_setup ss_100C_1v60
+set corner_hold ff_n40C_1v95
+set sram_corner TT_1p8V_25C          ;# the SRAM has a typical view only
+# The SRAM address and mask pins carry a 0.04 ns limit that no cell meets. A
+# buf_8 within 20 um of such a pin drives 11 fF (6.9 fF of pin and about 4 fF
+# of wire) with 0.09 ns at ss even from a 1.5 ns input slew, so 0.15 ns
+# leaves margin for the extracted wire and is what the flow holds them to.
+set sram_pin_max_transition 0.15
+set sdc_func constraints/fde_func.sdc
+set sdc_shift constraints/fde_shift.sdc
+
+# SYNTHESIS
+set rtl_list rtl/files.f
+set lanes 4
+set abc_delay_ps 12000
+set adder_map +/choices/kogge-stone.v  ;# parallel-prefix carries, shipped with Yosys
+set booth 1                          ;# Booth-encoded multipliers
+set abc_driver sky130_fd_sc_hd__buf_1
+set abc_load_ff 5
+set tie_cell {sky130_fd_sc_hd__conb_1 HI LO}
+set dont_use {
+    sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_*
+    sky130_fd_sc_hd__lpflow_*
+    sky130_fd_sc_hd__edfxtp_* sky130_fd_sc_hd__edfxbp_*
+    sky130_fd_sc_hd__sedfxtp_* sky130_fd_sc_hd__sedfxbp_*
+}
+
+# FLOORPLAN
+# Ten SRAMs cover 2.845 mm2 and the cells with taps about 0.56 mm2. At 46%
+# utilization that asks for 7.4 mm2, which at about 4:1 is 5,440 x 1,360 um.
+set die_width 5440.0
+set die_height 1360.0
+set core_margin 5.44                 ;# two rows
+set site unithd
+set row_height 2.72
+set site_width 0.46
+set utilization_target 46.0
+set utilization_window {40.0 52.0}
+set utilization_enforced 0           ;# the floorplan check only reports it until the RTL is complete
+
+# MACROS
+# Heights from the die edge: 90 + 416.54 + 346.92 + 416.54 + 90 = 1,360. The
+# middle channel gives up 0.08 um of its planned 347 to the real SRAM height.
+# Each row then moves to the nearest row boundary that puts its top edge
+# within macro_top_tolerance of 0.8 um above a multiple of 6.9 um (15 met2
+# tracks), the offset that routed cleanly past the SRAM pins.
+set macro_gap 60.0
+set macro_halo 10.0
+set channel_south 90.0
+set channel_north 90.0
+set macro_top_grid 6.9
+set macro_top_offset 0.8
+set macro_top_tolerance 0.4
+set macro_search_rows 4
+set macro_orient {north R0 south MX}
+set macro_columns 5                  ;# bank 0, bank 1, classifier, bank 2, bank 3
+
+# PINS
+# The pixel pins sit over the gap between U1 and C0. The south group is
+# centred under C1 with the register port to the west and detections to the
+# east. No pin goes on a short edge.
+set pin_layer met2
+set pin_width 0.28
+set pin_depth 2.0
+set pin_pitch_north 1.38             ;# 3 met2 tracks
+set pin_pitch_south 2.30             ;# 5 met2 tracks
+set pin_group_space 6.90
+set pin_window_south 400.0
+set pins_north {pix_valid pix_ready pix_first pix_last pix_data}
+set pins_south_west {reg_clk reg_rst_n reg_req reg_write reg_ack reg_addr reg_wdata reg_rdata}
+set pins_south_middle {clk rst_n test_mode scan_en scan_in scan_out}
+set pins_south_east {det_valid det_ready det_data}
+
+# TAPS
+set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
+set tap_distance 14.0
+
+# POWER GRID
+set power_net VPWR
+set ground_net VGND
+set rail_width 0.48
+set strap_met4 {width 1.6 pitch 27.2 offset 13.6}
+set strap_met5 {width 1.6 pitch 27.2 offset 13.6}
+
+# ROUTING LAYERS
+set signal_layers {met1 met2 met3 met4}
+set supply_layers {met1 met4 met5}
+set clock_layer met3
+
+# PLACEMENT
+set place_density 0.55
+set place_pad 1                      ;# sites each side
+set timing_driven 1
+set setup_margin 0.0
+set sram_driver sky130_fd_sc_hd__buf_8
+set sram_driver_reach 20.0           ;# um from an SRAM address or mask pin to its driver

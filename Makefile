@@ -86,6 +86,45 @@ check-floorplan-bad:
 	$(call expect_failure,bad_database,FLOORPLAN_DB=$(FLOORPLAN_BAD)/fde_bad.def,the north row is R0)
 	$(call expect_failure,bad_settings,FLOORPLAN_DB=$(FLOORPLAN_BAD)/fde_bad.def FLOORPLAN_SETTINGS=$(FLOORPLAN_BAD)/settings_met5.tcl,signal routing layers)
 
+# OWN CHECKS
+.PHONY: model-check four-state four-state-bad
+
+model-check:
+	python3 model/test_model.py
+
+four-state:
+	scripts/four_state.sh rtl build/four_state/rtl
+
+# The check must fail on its bad input
+four-state-bad:
+	@if scripts/four_state.sh tests/cases/four_state_bad/fde.v build/four_state/bad > /dev/null; then \
+	    echo "four-state: the check passed a bad input"; exit 1; \
+	fi; echo "four-state: bad input rejected"
+
+# SIGN-OFF
+.PHONY: signoff-function signoff-early
+
+SIGNOFF_JOBS ?= 8
+
+signoff-function:
+	signoff run signoff/fde.toml --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(SIGNOFF_JOBS)
+
+signoff-early: global-place
+	signoff run signoff/fde.toml --early $(BUILD)/global_place.odb --out build/signoff/early -j $(SIGNOFF_JOBS)
+
+# CONTINUOUS INTEGRATION
+.PHONY: ci ci-layout check-floorplan-placed
+
+check-floorplan-placed: global-place
+	FLOORPLAN_DB=$(BUILD)/global_place.odb $(OPENROAD) scripts/check_floorplan.tcl
+
+# The function checks and the flow run side by side, about 20 minutes together
+ci:
+	$(MAKE) model-check four-state four-state-bad
+	$(MAKE) -j2 signoff-function ci-layout
+
+ci-layout: signoff-early check-floorplan-placed check-floorplan-bad
+
 # HOUSEKEEPING
 .PHONY: clean-flow
 

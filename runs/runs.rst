@@ -1,0 +1,32 @@
+Runs
+====
+
+One row per flow run that decided something. WNS and TNS are setup slack in
+``func`` at ss 1.60 V 100 C with OCV and uncertainty, hold is the worst hold
+slack at ff, and area is the standard-cell area without taps. SRAM timing
+rests on the macro's typical-only view, so every slack that involves an SRAM
+pin is an estimate. A dash means that the stage did not measure it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - Cells
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - r01
+     - 06cb589
+     - placement
+     - 46,516
+     - -0.179
+     - -0.618
+     - \-
+     - \-
+     - \-
+     - 552,362

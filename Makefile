@@ -116,7 +116,7 @@ signoff-early: global-place
 .PHONY: ci ci-layout check-floorplan-placed
 
 check-floorplan-placed: global-place
-	FLOORPLAN_DB=$(BUILD)/global_place.odb $(OPENROAD) scripts/check_floorplan.tcl
+	FLOORPLAN_DB=$(BUILD)/global_place.odb FLOORPLAN_STAGE=global $(OPENROAD) scripts/check_floorplan.tcl
 
 # The function checks and the flow run side by side, about 20 minutes together
 ci:

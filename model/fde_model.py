@@ -599,7 +599,12 @@ def main(argv=None):
             return 1
         return 0
 
-    engine = run_beats(cascade, beats)
+    engine = Engine(cascade)
+    tile_evaluations = []
+    for tile in parse_stream(beats):
+        before = engine.evaluations
+        engine.run_tile(tile)
+        tile_evaluations.append(engine.evaluations - before)
     poses = [0] * POSES
     print(" index  word          column  row scale pose   score")
     for index, detection in enumerate(engine.detections):
@@ -614,7 +619,8 @@ def main(argv=None):
         expected = [int(line, 16) for line in read_hex(folder / "expect.hex")]
         got = [d.encode() for d in engine.detections]
         counts = [int(line, 16) for line in read_hex(folder / "counts.hex")]
-        same = expected == got and counts == [len(beats), len(writes), len(got), engine.evaluations]
+        totals = [len(beats), len(writes), len(got), engine.evaluations]
+        same = expected == got and counts == totals + tile_evaluations
         print("matches expect.hex and counts.hex" if same else "differs from expect.hex or counts.hex")
         return 0 if same else 1
     return 0

@@ -113,8 +113,8 @@ def level_tiles(level, scale, seed):
         origin += fde.TILE_COLUMNS - fde.WINDOW + 1
 
 
-def flat_tile(value, scale=0, origin=0):
-    return fde.Tile(fde.Header(scale, origin, 64, 24), [[value] * 64 for _ in range(24)])
+def flat_tile(value, scale=0, origin=0, rows=24):
+    return fde.Tile(fde.Header(scale, origin, 64, rows), [[value] * 64 for _ in range(rows)])
 
 
 def bright_edges(tile):
@@ -132,7 +132,7 @@ class WindowSet:
     def __init__(self, tiles):
         self.tiles = tiles
         self.padded = []
-        norms, tile_index, x0s, y0s, groups = [], [], [], [], []
+        norms, radicands, tile_index, x0s, y0s, groups = [], [], [], [], [], []
         group = 0
         for index, tile in enumerate(tiles):
             rows, width = tile.header.rows, tile.header.valid_width
@@ -150,12 +150,14 @@ class WindowSet:
                 row_norms = fde.window_norms(tile.pixels, y0)
                 for x0 in range(width - fde.WINDOW + 1):
                     norms.append(row_norms[x0].norm)
+                    radicands.append(row_norms[x0].radicand)
                     tile_index.append(index)
                     x0s.append(x0)
                     y0s.append(y0)
                     groups.append(group + x0 // 4)
                 group += (width - fde.WINDOW) // 4 + 1
         self.norm = np.array(norms, dtype=np.int64)
+        self.radicand = np.array(radicands, dtype=np.int64)
         self.tile = np.array(tile_index)
         self.x0 = np.array(x0s)
         self.y0 = np.array(y0s)
@@ -331,15 +333,20 @@ def fit_stage_thresholds(cascade, windows, pass_rates):
             alive_after_trunk = alive
 
 
+def flat_stage_score(cascade, stage_index, norm):
+    # A flat window has F = 0 for every feature, so only the sign of threshold * N counts
+    score = 0
+    for word in cascade.stage_words(stage_index):
+        classifier = cascade.classifiers[word]
+        score += classifier.left if 0 < classifier.threshold * norm else classifier.right
+    return score
+
+
 def flat_trunk_stages(cascade, norm):
-    # Trunk stages run by a flat window, whose feature values are all 0
+    # Trunk stages run by a flat window
     stages = cascade.sequence_stages(0)
     for reached, stage_index in enumerate(stages, 1):
-        score = 0
-        for word in cascade.stage_words(stage_index):
-            classifier = cascade.classifiers[word]
-            score += classifier.left if 0 < classifier.threshold * norm else classifier.right
-        if score < cascade.stages[stage_index].threshold:
+        if flat_stage_score(cascade, stage_index, norm) < cascade.stages[stage_index].threshold:
             return reached
     return len(stages) + 1
 
@@ -446,7 +453,53 @@ def cascade_b(windows):
     used = [word for _, _, words in stage_words for word in words]
     choose_thresholds(cascade, windows, used, generator, 0.3, 0.7)
     fit_stage_thresholds(cascade, windows, [[0.9, 0.85], [0.55, 0.55], [0.55, 0.55], [0.55]])
+    add_norm_edges(cascade, windows, random.Random(0xB1), 240)
     return cascade
+
+
+def norm_flip(windows, feature, threshold, step):
+    # Windows whose leaf changes when N moves by step
+    now = 256 * feature < threshold * windows.norm
+    moved = 256 * feature < threshold * (windows.norm + step)
+    return now != moved
+
+
+def add_norm_edges(cascade, windows, generator, word_base):
+    """Extends the last stage of each branch with classifiers set right at 256 F = threshold * N."""
+    # Each added classifier flips the leaf of one detected window when its N moves by one. Windows
+    # whose radicand lies within 400 of the next or the last square come first, since an error of
+    # one in Q already moves their N. The added leaves are never negative, so the window still
+    # passes and a flip shows in the score of its detection.
+    targets = [(lane, step) for step in (1, -1) for lane in range(fde.LANES)]
+    distance = {1: (windows.norm + 1) ** 2 - windows.radicand, -1: windows.radicand - windows.norm ** 2 + 1}
+    _, survivors, _ = run_sequence(cascade, windows, 0, np.ones(windows.count, dtype=bool))
+    word = word_base
+    for index in range(1, fde.SEQUENCES):
+        _, alive, _ = run_sequence(cascade, windows, index, survivors)
+        last = cascade.sequence_stages(index)[-1]
+        words = [cascade.classifiers[w] for w in cascade.stage_words(last)]
+        for k, (lane, step) in enumerate(targets):
+            candidates = alive & (windows.radicand > 0) & (windows.x0 % fde.LANES == lane)
+            for limit in (1, 3, 1000):
+                eligible = np.nonzero(candidates & (distance[step] <= limit * fde.WINDOW_AREA))[0]
+                if len(eligible):
+                    break
+            for _ in range(5000):
+                shape = random_geometry(generator, generator.randint(0, 1), generator.randint(0, 5))
+                feature = windows.feature(shape)
+                pick = eligible[generator.randrange(len(eligible))]
+                estimate = 256 * int(feature[pick]) // int(windows.norm[pick])
+                found = [t for t in (estimate, estimate + 1) if t and abs(t) < 1 << 15
+                         and norm_flip(windows, feature, t, step)[pick]]
+                if found:
+                    break
+            else:
+                raise SystemExit(f"cascade B: no norm edge for lane {lane} in {fde.SEQUENCE_NAMES[index]}")
+            words.append(with_values(shape, found[0], (k + 1, 0)))
+        for k, classifier in enumerate(words):
+            cascade.classifiers[(word + k) % fde.CLASSIFIERS] = classifier
+        cascade.stages[last] = fde.Stage(word, len(words), cascade.stages[last].threshold)
+        word += len(words)
 
 
 def touches(classifier):
@@ -504,6 +557,59 @@ def cascade_e(windows):
     return cascade
 
 
+def flat_cascade(seed, plan, slots, word_base, idle):
+    """Flat windows pass every stage of the planned sequences, each at exactly its threshold."""
+    generator = random.Random(seed)
+    stages, sequences, stage_words = layout(plan, slots, word_base, generator)
+    classifiers = filler_words(generator, fde.CLASSIFIERS)
+    cascade = fde.Cascade(classifiers, stages, sequences)
+
+    # The first word of every stage has a positive threshold and its left leaf above its right
+    # one, so that a flat window fails every stage with a norm of 0.
+    for number, (_, slot, words) in enumerate(stage_words):
+        for k, word in enumerate(words):
+            if number == 1 and k == len(words) - 1:  # one featureless word
+                shape = fde.Classifier(0, 6 + seed % 2, 0, 0, 0, 0, 0, 0, 0)
+            else:
+                shape = random_geometry(generator, generator.randint(0, 1), generator.randint(0, 5))
+            threshold = generator.randint(1, 60)
+            if k and generator.random() < 0.5:
+                threshold = -threshold
+            left, right = random_leaves(generator)
+            if threshold > 0 and left <= right:
+                left, right = right + 1, left
+            cascade.classifiers[word] = with_values(shape, threshold, (left, right))
+        stages[slot].threshold = flat_stage_score(cascade, slot, fde.WINDOW_AREA)
+
+    # Empty sequences point at a filler stage that flat windows pass or fail
+    for index, (slot, passes) in idle.items():
+        sequences[index] = fde.Sequence(slot, 0)
+        stages[slot].threshold = flat_stage_score(cascade, slot, fde.WINDOW_AREA) + (0 if passes else 1)
+    return cascade
+
+
+def cascade_f():
+    # Empty trunk and pose-2 branch, pose 1 with exactly four stages
+    return flat_cascade(0xF, [[], [3, 5], [2, 3, 2, 4], []], [[], [14, 15], [16, 17, 18, 19], []], 100,
+                        {0: (20, False), 3: (21, True)})
+
+
+def cascade_g():
+    # A trunk and the pose-2 branch alone, which has exactly four stages
+    return flat_cascade(0x6, [[2], [], [], [3, 2, 4, 3]], [[24], [], [], [25, 26, 27, 28]], 150,
+                        {1: (29, True), 2: (30, True)})
+
+
+def sequence_variants(cascade, changes):
+    # Copies of the cascade with other sequence counts
+    variants = {}
+    for name, (index, count) in changes.items():
+        sequences = list(cascade.sequences)
+        sequences[index] = fde.Sequence(sequences[index].first, count)
+        variants[name] = fde.Cascade(cascade.classifiers, cascade.stages, sequences)
+    return variants
+
+
 # CASE FILES
 
 def write_file(path, lines):
@@ -531,13 +637,19 @@ def write_case(name, tiles, contents, cascade, cascade_name, purpose, notes=()):
     folder.mkdir(parents=True, exist_ok=True)
     beats = [beat for tile in tiles for beat in fde.tile_beats(tile)]
     writes = cascade.register_writes()
-    engine = fde.run_beats(cascade, beats)
+    engine = fde.Engine(cascade)
+    tile_evaluations = []
+    for tile in fde.parse_stream(beats):
+        before = engine.evaluations
+        engine.run_tile(tile)
+        tile_evaluations.append(engine.evaluations - before)
     detections = [d.encode() for d in engine.detections]
     write_file(folder / "stream.hex", [fde.beat_line(beat) for beat in beats])
     write_file(folder / "cascade.hex", [fde.write_line(write) for write in writes])
     write_file(folder / "expect.hex", [f"{word:012x}" for word in detections])
     write_file(folder / "counts.hex", [f"{value:08x}" for value in
-                                       (len(beats), len(writes), len(detections), engine.evaluations)])
+                                       [len(beats), len(writes), len(detections), engine.evaluations]
+                                       + tile_evaluations])
     poses = [sum(1 for d in engine.detections if d.pose == pose) for pose in range(fde.POSES)]
     groups = sum(((t.header.valid_width - fde.WINDOW) // 4 + 1) * (t.header.rows - fde.WINDOW + 1)
                  for t in tiles if t.header.valid_width >= fde.WINDOW and t.header.rows >= fde.WINDOW)
@@ -635,6 +747,29 @@ def check_faults(name, cascade, tiles, faults):
         assert result != correct, f"{name}: {fault} leaves the case unchanged"
 
 
+def norm_faults():
+    faults = {}
+    for lane in range(fde.LANES):
+        for error in (1, -1):
+            def shifted_squares(pixels, y0, lane=lane, error=error):
+                totals, squares = fde.column_sums(pixels, y0)
+                return [fde.norm_of(sum(totals[x0:x0 + fde.WINDOW]),
+                                    sum(squares[x0:x0 + fde.WINDOW]) + (error if x0 % fde.LANES == lane else 0))
+                        for x0 in range(fde.TILE_COLUMNS - fde.WINDOW + 1)]
+            faults[f"Q one too {'high' if error > 0 else 'low'} in lane {lane}"] = ("window_norms", shifted_squares)
+    return faults
+
+
+def check_variants(name, cascade, tiles, variants):
+    # Every variant of the cascade must change the detections or the evaluation count of the case
+    correct = stream_result(cascade, tiles)
+    for variant, other in variants.items():
+        result = stream_result(other, tiles)
+        print(f"  {name} with {variant}: {len(result[0])} detections against {len(correct[0])}, "
+              f"evaluations {result[1]} against {correct[1]}")
+        assert result != correct, f"{name}: {variant} leaves the case unchanged"
+
+
 # CASES
 
 def workload_tiles():
@@ -669,10 +804,19 @@ def main():
     assert engine.evaluations <= EVALUATION_BUDGET
 
     flat = [flat_tile(0), flat_tile(255, origin=45), flat_tile(77, scale=1)]
-    flat_note = [f"  Flat windows run {flat_trunk_stages(cascade, fde.WINDOW_AREA)} trunk stages; with a norm of 0 "
-                 f"they would run {flat_trunk_stages(cascade, 0)}."]
-    write_case("flat", flat, ["all 0", "all 255", "all 77"], cascade, "A",
-               "cascade A over flat tiles, whose windows all take the norm 400", flat_note)
+    flat_f = cascade_f()
+    flat_note = ["  Flat windows pass every stage at exactly its threshold, and would fail the first stage of",
+                 "  each branch with a norm of 0. The empty trunk points at stage entry 20, which they fail,",
+                 "  and the empty pose-2 branch at entry 21, which they pass."]
+    write_case("flat", flat, ["all 0", "all 255", "all 77"], flat_f, "F",
+               "cascade F over flat tiles, whose windows all take the norm 400", flat_note)
+
+    flat_trunk = [flat_tile(200, scale=2, rows=21)]
+    flat_g = cascade_g()
+    trunk_note = ["  Flat windows pass every stage at exactly its threshold. The empty branches point at stage",
+                  "  entries 29 and 30, which they pass."]
+    write_case("flat_trunk", flat_trunk, ["all 200"], flat_g, "G",
+               "cascade G, a trunk and the pose-2 branch alone, over a flat tile", trunk_note)
 
     tall_level = textured_level(104, 64, 100, faces=[(20, 30, 9, 0), (44, 70, 9, 1)], base=215,
                                 contrasts=(3, 10, 25, 40))
@@ -693,8 +837,10 @@ def main():
     boundary = level_tiles(boundary_level, 4, 4000)
     boundary_windows = WindowSet(boundary)
     lenient = cascade_b(boundary_windows)
+    boundary_note = ["  The last stage of each branch ends with eight classifiers whose thresholds flip the leaf of",
+                     "  one detected window when its norm moves by one, up and down for each lane position."]
     write_case("boundary", boundary, [contents] * 2, lenient, "B",
-               "lenient cascade B over two tiles back to back, enough detections to fill the FIFO")
+               "lenient cascade B over two tiles back to back, enough detections to fill the FIFO", boundary_note)
 
     # The first tile declares 20 valid columns, so it has few windows but fills every band word
     prelude = cut_tile(textured_level(107, 64, 48, base=170), 6, 0, 6000)
@@ -713,7 +859,15 @@ def main():
 
     if not args.skip_faults:
         check_faults("edges", edges_cascade, edge_tiles, corner_faults())
-        check_faults("flat", cascade, flat, flat_norm_fault())
+        check_faults("flat", flat_f, flat, flat_norm_fault())
+        check_faults("flat_trunk", flat_g, flat_trunk, flat_norm_fault())
+        check_variants("flat", flat_f, flat, sequence_variants(flat_f, {
+            "the trunk run from its first stage": (0, 1), "pose 1 cut to three stages": (2, 3),
+            "pose 2 run from its first stage": (3, 1)}))
+        check_variants("flat_trunk", flat_g, flat_trunk, sequence_variants(flat_g, {
+            "pose 0 run from its first stage": (1, 1), "pose 1 run from its first stage": (2, 1),
+            "pose 2 skipped": (3, 0)}))
+        check_faults("boundary", lenient, boundary, norm_faults())
 
 
 if __name__ == "__main__":

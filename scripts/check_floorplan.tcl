@@ -147,8 +147,13 @@ set macros {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} { lappend macros [$inst getBBox] }
 }
+# Global placement is not legal yet, so cells in halos are judged only on a
+# legalized database
+set legalized [expr {![info exists ::env(FLOORPLAN_STAGE)] || $::env(FLOORPLAN_STAGE) ne "global"}]
+if {!$legalized} { puts "NOT JUDGED cells in SRAM halos: the database is not legalized yet" }
 set intruders 0
 foreach inst [$block getInsts] {
+    if {!$legalized} break
     if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
     set box [$inst getBBox]
     foreach macro $macros {

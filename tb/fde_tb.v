@@ -20,6 +20,8 @@ module fde_tb;
   localparam integer STRETCH_LOW    = 1500;   // det_ready low, then high, in clk cycles
   localparam integer STRETCH_HIGH   = 3000;
   localparam integer BOUNDARY_HOLD  = 3000;
+  localparam integer STOP_TRIALS    = 17;     // the first only measures a tile
+  localparam integer BUILD_CYCLES   = 320;    // pixel beats of rows 0 to 19
 
   // REGISTER MAP
   localparam integer ADDR_ID          = 'h000;
@@ -157,7 +159,7 @@ module fde_tb;
   reg [35:0] stream   [0:MAX_BEATS-1];
   reg [43:0] cascade  [0:MAX_WRITES-1];
   reg [47:0] expected [0:MAX_DETECTIONS-1];
-  reg [31:0] counts   [0:3];
+  reg [31:0] counts   [0:MAX_TILES+3];     // totals, then the evaluations of each tile
   integer    beat_count = 0;
   integer    write_count = 0;
   integer    detection_count = 0;
@@ -187,6 +189,10 @@ module fde_tb;
            32'(detection[20:11]) + 20 <= 32'(header[31:22]);
   endfunction
 
+  function automatic integer tile_first_detection(input integer tile);
+    return tile == 0 ? 0 : tile_end_detection[tile-1];
+  endfunction
+
   function automatic [31:0] cascade_value(input integer address);
     integer i;
     reg [31:0] value;
@@ -198,15 +204,16 @@ module fde_tb;
   endfunction
 
   task automatic load_case(input string name);
-    string  folder;
-    integer i;
-    integer tile;
+    string     folder;
+    integer    i;
+    integer    tile;
+    reg [31:0] total;
 
     folder = {"tests/cases/", name, "/"};
     for (i = 0; i < MAX_BEATS; i = i + 1) stream[i] = '1;
     for (i = 0; i < MAX_WRITES; i = i + 1) cascade[i] = '1;
     for (i = 0; i < MAX_DETECTIONS; i = i + 1) expected[i] = '1;
-    for (i = 0; i < 4; i = i + 1) counts[i] = 32'd0;
+    for (i = 0; i < MAX_TILES + 4; i = i + 1) counts[i] = i < 4 ? 32'd0 : '1;
     $readmemh({folder, "counts.hex"}, counts);
     $readmemh({folder, "stream.hex"}, stream);
     $readmemh({folder, "cascade.hex"}, cascade);
@@ -242,6 +249,11 @@ module fde_tb;
     tile_start[tile_count] = beat_count;
     if (tile_count == 0 || tile_start[0] != 0)
       fail({"stream.hex of ", name, " does not start with a header"});
+    total = 0;
+    for (i = 0; i < tile_count; i = i + 1)
+      total = total + counts[4+i];
+    if (total != evaluation_count || (tile_count < MAX_TILES && counts[4+tile_count] != '1))
+      fail({"counts.hex of ", name, " does not give the evaluations of each tile"});
 
     // expected detections of each tile, in stream order
     tile = 0;
@@ -358,6 +370,7 @@ module fde_tb;
   reg        stream_abort = 1'b0;
   integer    beats_sent = 0;
   integer    early_last_beat = -1;       // beat sent with a false pix_last
+  integer    header_cycle = -1;          // clk cycle of the last header taken
 
   task automatic send_beats(input integer first, input integer last);
     integer    i;
@@ -386,6 +399,8 @@ module fde_tb;
       if (!stream_abort) begin
         if (beat[32] && first_header_cycle < 0)
           first_header_cycle = cycle;
+        if (beat[32])
+          header_cycle = cycle;
         i = i + 1;
         beats_sent = beats_sent + 1;
         progress_cycle = cycle;
@@ -511,6 +526,42 @@ module fde_tb;
     end
     ack_before = reg_ack;
     req_before = reg_req;
+  end
+
+  // RESET RELEASE
+  // The registers of a domain leave reset at the second edge of its clock after the reset pin
+  // rises, so pix_ready rises at the third clk edge and no acknowledge comes before the third
+  // reg_clk edge. The counts are of edges at which the pin was seen high, and an output sampled
+  // at edge n was set at edge n - 1 or before.
+  integer core_edges = 0;
+  integer reg_edges = 0;
+  integer reg_ack_edge = 0;              // reg_edges when reg_ack was last sampled rising
+  reg     reg_ack_last = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      core_edges = 0;
+    end else if (core_edges < 4) begin
+      core_edges = core_edges + 1;
+      if (core_edges < 4 && pix_ready)
+        fail($sformatf("pix_ready rose at clk edge %0d after rst_n rose", core_edges - 1));
+      if (core_edges == 4 && !pix_ready)
+        fail("pix_ready still low after the third clk edge after rst_n rose");
+    end
+  end
+
+  always @(posedge reg_clk) begin
+    if (!reg_rst_n) begin
+      reg_edges = 0;
+    end else begin
+      if (reg_edges < 1000)
+        reg_edges = reg_edges + 1;
+      if (reg_edges < 4 && reg_ack)
+        fail($sformatf("reg_ack rose at reg_clk edge %0d after reg_rst_n rose", reg_edges - 1));
+      if (reg_ack && !reg_ack_last)
+        reg_ack_edge = reg_edges;
+    end
+    reg_ack_last = reg_ack;
   end
 
   // ENGINE STATUS
@@ -857,6 +908,21 @@ module fde_tb;
             end
           join
         end
+        // REG_STATUS requested during the reset, answered at the third edge after it
+        for (offset = 1; offset <= 3; offset = offset + 1) begin
+          @(posedge reg_clk);
+          reg_rst_n <= #1 1'b0;
+          fork
+            read_register(ADDR_REG_STATUS, data);
+            begin
+              repeat (offset + 1) @(posedge reg_clk);
+              reg_rst_n <= #1 1'b1;
+            end
+          join
+          if (reg_ack_edge != 4)
+            fail($sformatf("REG_STATUS pending across a register reset acknowledged at reg_clk edge %0d after it",
+                           reg_ack_edge - 1));
+        end
         check_register(ADDR_CONTROL, '1, ENABLE | LOADED, "CONTROL after register resets");
         $display("register resets done after %0d of %0d beats", beats_sent, beat_count);
       end
@@ -1036,6 +1102,70 @@ module fde_tb;
     send_beats(tile_start[1], tile_start[2]);
     wait_idle;
     check_complete;
+    run_random_stops;
+  endtask
+
+  // ENABLE cleared at a random cycle of one tile, then the other tile whole. The stops fall
+  // anywhere from the column-sum build to the last groups, and the whole tile must give its
+  // own detections and evaluations.
+  task automatic run_random_stops;
+    integer    trial;
+    integer    stopped;
+    integer    whole;
+    integer    span;
+    integer    delay;
+    integer    start;
+    reg [31:0] stop_random;
+    reg [31:0] evaluations_before;
+    reg [31:0] evaluations_after;
+
+    stop_random = next_random(32'hC2B2_AE35 ^ seed);
+    span = 0;
+    for (trial = 0; trial < STOP_TRIALS; trial = trial + 1) begin
+      stopped = trial % 2;
+      whole = 1 - stopped;
+
+      // stopped tile: a prefix of its detections
+      if (span > 0) begin
+        stop_random = next_random(stop_random);
+        delay = 32'(stop_random % (trial % 3 == 1 ? BUILD_CYCLES : span));
+        det_index = tile_first_detection(stopped);
+        start = cycle;
+        fork
+          send_beats(tile_start[stopped], tile_start[stopped+1]);
+          begin
+            while (header_cycle < start)
+              @(posedge clk);
+            repeat (delay) @(posedge clk);
+            write_register(ADDR_CONTROL, LOADED);
+          end
+        join
+        wait_status(STOPPED, 1'b1, "STOPPED after ENABLE was cleared at random");
+        wait_idle;
+        if (det_index > tile_end_detection[stopped])
+          fail($sformatf("tile %0d stopped %0d cycles after its header gives %0d detections too many",
+                         stopped, delay, det_index - tile_end_detection[stopped]));
+        $display("tile %0d stopped %0d clk cycles after its header, %0d of its detections emitted",
+                 stopped, delay, det_index - tile_first_detection(stopped));
+        write_register(ADDR_CONTROL, ENABLE | LOADED);
+      end
+
+      // next tile whole
+      det_index = tile_first_detection(whole);
+      read_register(ADDR_EVALUATIONS, evaluations_before);
+      start = cycle;
+      send_beats(tile_start[whole], tile_start[whole+1]);
+      wait_idle;
+      span = idle_cycle - start;
+      read_register(ADDR_EVALUATIONS, evaluations_after);
+      if (det_index != tile_end_detection[whole])
+        fail($sformatf("tile %0d after a stop gives %0d detections, expected %0d", whole,
+                       det_index - tile_first_detection(whole),
+                       tile_end_detection[whole] - tile_first_detection(whole)));
+      if (evaluations_after - evaluations_before != counts[4+whole])
+        fail($sformatf("tile %0d after a stop takes %0d evaluations, expected %0d", whole,
+                       evaluations_after - evaluations_before, counts[4+whole]));
+    end
   endtask
 
   // RUN: BOUNDARY
@@ -1057,6 +1187,21 @@ module fde_tb;
              pix_stall_max);
     if (detection_count >= 64 && fifo_level_max < 13)
       fail($sformatf("the FIFO never filled (highest level read %0d)", fifo_level_max));
+  endtask
+
+  // RUN: FLAT
+  // The second case has its own cascade, loaded after a core reset so that the counters start
+  // from 0 again.
+  task automatic run_flat;
+    run_stream;
+    @(posedge clk);
+    rst_n <= #1 1'b0;
+    repeat (4) @(posedge clk);
+    rst_n <= #1 1'b1;
+    repeat (20) @(posedge clk);
+    load_case("flat_trunk");
+    det_index = 0;
+    run_stream;
   endtask
 
   // MAIN SEQUENCE
@@ -1104,6 +1249,7 @@ module fde_tb;
       "handshake_race": run_handshake_race;
       "boundary":       run_boundary;
       "errors":         run_errors;
+      "flat":           run_flat;
       default:          run_stream;
     endcase
     finish_run;

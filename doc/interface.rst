@@ -177,6 +177,8 @@ register reset, access seen by the core   the core completes it; its acknowledge
 register reset, ``reg_req`` still high    taken as a new request after the reset; a write
                                           may be performed twice, which is harmless
 ``REG_STATUS`` during a core reset        answered, ``CORE_RESET`` = 1
+``REG_STATUS`` right after a register     ``CORE_RESET`` reads 1 for two ``reg_clk`` cycles,
+reset                                     while its synchronizer refills
 other registers during a core reset       acknowledged after the core leaves reset
 write and read of one band word           cannot happen: the generator stays behind the
                                           oldest row in use

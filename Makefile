@@ -46,7 +46,7 @@ global-place: pdn
 	    $(OPENROAD) flow/global_place.tcl
 
 place: global-place
-	@$(STAGE) place $(BUILD)/place.odb "flow/place.tcl $(COMMON) $(SDC) $(BUILD)/global_place.stamp" \
+	@$(STAGE) place $(BUILD)/place.odb "flow/place.tcl flow/scan_stitch.tcl $(COMMON) $(SDC) $(BUILD)/global_place.stamp" \
 	    $(OPENROAD) flow/place.tcl
 
 place-report: place
@@ -87,7 +87,7 @@ check-floorplan-bad:
 	$(call expect_failure,bad_settings,FLOORPLAN_DB=$(FLOORPLAN_BAD)/fde_bad.def FLOORPLAN_SETTINGS=$(FLOORPLAN_BAD)/settings_met5.tcl,signal routing layers)
 
 # OWN CHECKS
-.PHONY: model-check four-state four-state-bad
+.PHONY: model-check four-state four-state-bad scan-shift scan-shift-bad
 
 model-check:
 	python3 model/test_model.py
@@ -100,6 +100,16 @@ four-state-bad:
 	@if scripts/four_state.sh tests/cases/four_state_bad/fde.v build/four_state/bad > /dev/null; then \
 	    echo "four-state: the check passed a bad input"; exit 1; \
 	fi; echo "four-state: bad input rejected"
+
+# The shift test runs on the placed netlist with the chain order that the
+# stitching wrote
+scan-shift: place
+	scripts/scan_shift.sh $(BUILD)/place.v $(BUILD)/scan_chains.txt build/scan_shift
+
+scan-shift-bad:
+	@if scripts/scan_shift.sh tests/cases/scan_bad/fde.v tests/cases/scan_bad/scan_chains.txt build/scan_shift_bad > build/scan_shift_bad.log 2>&1; then \
+	    echo "scan-shift: the check passed a bad input"; exit 1; \
+	fi; grep -q '^SCAN FAIL chain 4:' build/scan_shift_bad.log && echo "scan-shift: bad input rejected"
 
 # SIGN-OFF
 .PHONY: signoff-function signoff-early
@@ -120,7 +130,7 @@ check-floorplan-placed: global-place
 
 # The function checks and the flow run side by side, about 20 minutes together
 ci:
-	$(MAKE) model-check four-state four-state-bad
+	$(MAKE) model-check four-state four-state-bad scan-shift-bad
 	$(MAKE) -j2 signoff-function ci-layout
 
 ci-layout: signoff-early check-floorplan-placed check-floorplan-bad

@@ -56,10 +56,17 @@ set_output_delay {*}$register_outside -min 0.0 $register_outputs
 
 # Scan ports
 # Scan data gets a quarter of the 40 ns shift period outside the block
-set_input_delay {*}$outside -max 10.0 [get_ports {scan_in[*]}]
-set_input_delay {*}$outside -min 0.0 [get_ports {scan_in[*]}]
-set_output_delay {*}$outside -max 10.0 [get_ports {scan_out[*]}]
-set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
+# Chains 0 to 6 shift on clk, chain 7 on reg_clk
+set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay {*}$outside -max 10.0 $core_scan_inputs
+set_input_delay {*}$outside -min 0.0 $core_scan_inputs
+set_output_delay {*}$outside -max 10.0 $core_scan_outputs
+set_output_delay {*}$outside -min 0.0 $core_scan_outputs
+set_input_delay {*}$register_outside -max 10.0 [get_ports {scan_in[7]}]
+set_input_delay {*}$register_outside -min 0.0 [get_ports {scan_in[7]}]
+set_output_delay {*}$register_outside -max 10.0 [get_ports {scan_out[7]}]
+set_output_delay {*}$register_outside -min 0.0 [get_ports {scan_out[7]}]
 
 # CROSSINGS
 # clk and reg_clk stay asynchronous in shift. No chain crosses between them,

@@ -431,4 +431,7 @@ Scan has eight chains. Chains 0 to 6 hold the ``clk`` flops and chain 7 the
 ``reg_clk`` flops, so no chain crosses a clock domain, and no chain ends on a
 synchronizer's first stage. Chains are stitched in placement order.
 ``scan_in`` and ``scan_out`` are timed in the shift mode with 10 ns of
-outside delay each, a quarter of the 40 ns shift period.
+outside delay each, a quarter of the 40 ns shift period, bits 0 to 6 against
+``clk`` and bit 7 against ``reg_clk``. The chains take 1,666 or 1,667 flops
+each on ``clk`` and 85 on ``reg_clk``. Each chain is cut from the die by
+its x position and walked in vertical strips, so its wire stays local.

@@ -9,6 +9,9 @@ set_parasitic_layers
 set_placement_padding -global -left $place_pad -right $place_pad
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
+# SCAN CHAINS
+source flow/scan_stitch.tcl
+
 # PORT BUFFERS
 estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4
@@ -85,3 +88,4 @@ check_constraints place
 
 write_db $build/place.odb
 write_def $build/place.def
+write_verilog $build/place.v

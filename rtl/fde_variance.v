@@ -34,6 +34,54 @@ function [63:0] carry_save;
     end
 endfunction
 
+// Six rows to carry-save form in three levels
+function [63:0] compress_six;
+    input [31:0] first;
+    input [31:0] second;
+    input [31:0] third;
+    input [31:0] fourth;
+    input [31:0] fifth;
+    input [31:0] sixth;
+    reg [63:0] left;
+    reg [63:0] right;
+    reg [63:0] middle;
+    begin
+        left = carry_save(first, second, third);
+        right = carry_save(fourth, fifth, sixth);
+        middle = carry_save(left[31:0], left[63:32], right[31:0]);
+        compress_six = carry_save(middle[31:0], middle[63:32], right[63:32]);
+    end
+endfunction
+
+// Carry-select adder, sum in bits 31:0 and carry out in bit 32. Synthesis
+// turns a plain adder into a ripple chain wherever the cycle allows one, so
+// every adder wider than a chunk goes through here. Each 6-bit chunk forms
+// a + b + 1 as ~(~a + ~b), which keeps its two adders from being merged.
+function [32:0] add_select;
+    input [31:0] first;
+    input [31:0] second;
+    input carry_in;
+    reg [35:0] first_wide;
+    reg [35:0] second_wide;
+    reg [35:0] total;
+    reg [6:0] plain;
+    reg [6:0] inverted;
+    reg carry;
+    integer chunk;
+    begin
+        first_wide = {4'd0, first};
+        second_wide = {4'd0, second};
+        carry = carry_in;
+        for (chunk = 0; chunk < 36; chunk = chunk + 6) begin
+            plain = {1'b0, first_wide[chunk +: 6]} + {1'b0, second_wide[chunk +: 6]};
+            inverted = {1'b0, ~first_wide[chunk +: 6]} + {1'b0, ~second_wide[chunk +: 6]};
+            total[chunk +: 6] = carry ? ~inverted[5:0] : plain[5:0];
+            carry = carry ? !inverted[6] : plain[6];
+        end
+        add_select = total[32:0];
+    end
+endfunction
+
 // TILE
 reg active;
 reg [3:0] last_group;
@@ -90,17 +138,14 @@ reg [3:0] column_block;
 reg [51:0] block_sums;          // column block read in the last cycle
 reg [83:0] block_squares;
 reg block_first;                // block g of the group
-reg block_last;                 // block g+5 of the group
-reg block_keep_low;             // lanes keep columns below their index
-reg block_keep_high;            // lanes keep columns from their index on
+reg block_middle;               // blocks g+1 to g+4
+reg block_last;                 // block g+5, hands the group over
 
 reg [9:0] sum_row;
 reg [3:0] sum_group;
 reg [3:0] sum_block;
 reg [2:0] sum_offset;           // blocks g to g+5
 reg sum_reading;
-reg sum_busy;                   // from the first read to the hand-over
-reg sum_done;
 reg sum_pending;                // groups of the tile remain to be summed
 reg window_full;                // window sums wait for the radicand stage
 
@@ -110,6 +155,8 @@ reg radicand_full;              // radicands wait for the square roots
 reg sqrt_busy;
 reg [2:0] sqrt_count;
 reg norms_valid;
+wire radicand_start;
+wire sqrt_start;
 
 wire [831:0] column_sums;       // 64 x 13 bits
 wire [1343:0] column_squares;   // 64 x 21 bits
@@ -154,9 +201,10 @@ end
 wire [3:0] read_block = pixel_valid ? pixel_block : sum_block;
 wire [51:0] read_sums = column_sums[52*read_block +: 52];
 wire [83:0] read_squares = column_squares[84*read_block +: 84];
+wire window_free;
 wire sum_start;
-wire sum_read = (sum_start || sum_reading) && !pixel_valid;
 wire sum_last = sum_offset == 3'd5;
+wire sum_read = (sum_start || sum_reading) && !pixel_valid && (!sum_last || window_free);
 
 always @(posedge clk) begin
     if (pixel_valid && pixel_clear) begin
@@ -167,8 +215,7 @@ always @(posedge clk) begin
         block_squares <= read_squares;
     end
     block_first <= sum_read && sum_offset == 3'd0;
-    block_keep_low <= sum_read && sum_offset != 3'd0;
-    block_keep_high <= sum_read && !sum_last;
+    block_middle <= sum_read && sum_offset != 3'd0 && !sum_last;
 end
 
 // COLUMN WRITES
@@ -176,7 +223,20 @@ genvar column;
 generate
     for (column = 0; column < 4; column = column + 1) begin : g_column
         wire [7:0] pixel = pixels[8*column +: 8];
-        wire [15:0] square = pixel * pixel;
+        reg [15:0] square;
+        integer high;
+        integer low;
+
+        // each cross product once, doubled by its position
+        always @(*) begin
+            square = 16'd0;
+            for (high = 0; high < 8; high = high + 1) begin
+                square = square + ({15'd0, pixel[high]} << (2 * high));
+                for (low = 0; low < high; low = low + 1) begin
+                    square = square + ({15'd0, pixel[high] & pixel[low]} << (high + low + 1));
+                end
+            end
+        end
         reg [12:0] pixel_term;
         reg [20:0] square_term;
 
@@ -186,10 +246,10 @@ generate
             square_term <= {5'd0, square} ^ {21{pixel_subtract}};
         end
 
-        wire [13:0] pixel_total = {block_sums[13*column +: 13], 1'b1} + {pixel_term, column_subtract};
-        wire [21:0] square_total = {block_squares[21*column +: 21], 1'b1} + {square_term, column_subtract};
-        assign next_sums[13*column +: 13] = pixel_total[13:1];
-        assign next_squares[21*column +: 21] = square_total[21:1];
+        wire [32:0] pixel_total = add_select({19'd0, block_sums[13*column +: 13]}, {19'd0, pixel_term}, column_subtract);
+        wire [32:0] square_total = add_select({11'd0, block_squares[21*column +: 21]}, {11'd0, square_term}, column_subtract);
+        assign next_sums[13*column +: 13] = pixel_total[12:0];
+        assign next_squares[21*column +: 21] = square_total[20:0];
     end
 endgenerate
 
@@ -317,10 +377,13 @@ always @(posedge clk or negedge rst_n) begin
 end
 
 // WINDOW SUM CONTROL
+// The read of block g+5 waits until the window registers are free in the
+// next cycle, because the group is handed over as that block arrives.
 wire [4:0] sum_reach = {1'b0, sum_group} + 5'd5;
 wire sum_columns_ready = sum_row == update_row || update_commit > sum_reach;
-wire sum_handover = sum_done && !window_full;
-assign sum_start = sum_pending && !sum_busy && rows_ready && sum_columns_ready;
+wire window_release = radicand_busy && radicand_count == 4'd7;
+assign window_free = !window_full || window_release;
+assign sum_start = sum_pending && rows_ready && sum_columns_ready;
 
 always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -329,8 +392,6 @@ always @(posedge clk or negedge rst_n) begin
         sum_block <= 4'd0;
         sum_offset <= 3'd0;
         sum_reading <= 1'b0;
-        sum_busy <= 1'b0;
-        sum_done <= 1'b0;
         sum_pending <= 1'b0;
     end else if (restart) begin
         sum_row <= 10'd0;
@@ -338,160 +399,164 @@ always @(posedge clk or negedge rst_n) begin
         sum_block <= 4'd0;
         sum_offset <= 3'd0;
         sum_reading <= 1'b0;
-        sum_busy <= 1'b0;
-        sum_done <= 1'b0;
         sum_pending <= tile_start && tile_run;
-    end else begin
-        if (sum_read && !sum_last) begin
-            sum_reading <= 1'b1;
-            sum_busy <= 1'b1;
-            sum_offset <= sum_offset + 3'd1;
-            sum_block <= sum_block + 4'd1;
-        end else if (sum_read) begin
-            sum_reading <= 1'b0;
-            sum_offset <= 3'd0;
-            if (sum_group != last_group) begin
-                sum_group <= sum_group + 4'd1;
-                sum_block <= sum_group + 4'd1;
+    end else if (sum_read && !sum_last) begin
+        sum_reading <= 1'b1;
+        sum_offset <= sum_offset + 3'd1;
+        sum_block <= sum_block + 4'd1;
+    end else if (sum_read) begin
+        sum_reading <= 1'b0;
+        sum_offset <= 3'd0;
+        if (sum_group != last_group) begin
+            sum_group <= sum_group + 4'd1;
+            sum_block <= sum_group + 4'd1;
+        end else begin
+            sum_group <= 4'd0;
+            sum_block <= 4'd0;
+            if (sum_row == last_row) begin
+                sum_pending <= 1'b0;
             end else begin
-                sum_group <= 4'd0;
-                sum_block <= 4'd0;
-                if (sum_row == last_row) begin
-                    sum_pending <= 1'b0;
-                end else begin
-                    sum_row <= sum_row + 10'd1;
-                end
+                sum_row <= sum_row + 10'd1;
             end
-        end
-
-        if (block_last) begin
-            sum_done <= 1'b1;
-        end else if (sum_handover) begin
-            sum_done <= 1'b0;
-            sum_busy <= 1'b0;
         end
     end
 end
 
 // WINDOW SUMS
-// Lane l adds columns 4g+l to 4g+l+19, so it drops the first l columns of
-// block g and keeps the first l columns of block g+5. The sum of squares is
-// split at bit 12 with the carry of the low half added one cycle later. In
-// a cycle without a block the totals add zero and keep their value.
-wire [67:0] window_sums;        // 4 x 17 bits
-wire [99:0] window_squares;     // 4 x 25 bits
+// Lane 0 adds blocks g to g+4 in carry-save form. Lane l+1 differs from
+// lane l by column l of block g+5 less column l of block g, so columns 0 to
+// 2 of block g are held until block g+5 arrives. At the hand-over the lane 0
+// sums are resolved and both sets of columns move to the step registers.
+reg [16:0] lead_sum;            // lane 0 so far, carry-save
+reg [16:0] lead_sum_carry;
+reg [24:0] lead_square;
+reg [24:0] lead_square_carry;
+reg [38:0] first_sums;          // columns 0 to 2 of block g
+reg [62:0] first_squares;
+reg [16:0] window_sum;          // S of the lane in the radicand stage
+reg [24:0] window_square;       // Q of the lane in the radicand stage
+reg [38:0] enter_sums;          // columns 0 to 2 of block g+5
+reg [62:0] enter_squares;
+reg [38:0] leave_sums;          // columns 0 to 2 of block g
+reg [62:0] leave_squares;
 
-genvar lane;
-genvar term;
-generate
-    for (lane = 0; lane < 4; lane = lane + 1) begin : g_window
-        wire [51:0] kept_sums;
-        wire [83:0] kept_squares;
+wire [63:0] lead_sum_next = compress_six(
+    {15'd0, block_middle ? lead_sum : 17'd0},
+    {15'd0, block_middle ? lead_sum_carry : 17'd0},
+    {19'd0, block_sums[12:0]}, {19'd0, block_sums[25:13]},
+    {19'd0, block_sums[38:26]}, {19'd0, block_sums[51:39]});
+wire [63:0] lead_square_next = compress_six(
+    {7'd0, block_middle ? lead_square : 25'd0},
+    {7'd0, block_middle ? lead_square_carry : 25'd0},
+    {11'd0, block_squares[20:0]}, {11'd0, block_squares[41:21]},
+    {11'd0, block_squares[62:42]}, {11'd0, block_squares[83:63]});
+wire [32:0] lead_sum_total = add_select({15'd0, lead_sum}, {15'd0, lead_sum_carry}, 1'b0);
+wire [32:0] lead_square_total = add_select({7'd0, lead_square}, {7'd0, lead_square_carry}, 1'b0);
 
-        for (term = 0; term < 4; term = term + 1) begin : g_term
-            wire keep = term >= lane ? block_keep_high : block_keep_low;
-            assign kept_sums[13*term +: 13] = keep ? block_sums[13*term +: 13] : 13'd0;
-            assign kept_squares[21*term +: 21] = keep ? block_squares[21*term +: 21] : 21'd0;
-        end
-
-        reg [16:0] total_sum;
-        reg [11:0] total_low;
-        reg [2:0] total_carry;
-        reg [12:0] total_high;
-        reg [16:0] window_sum;
-        reg [24:0] window_square;
-
-        wire [16:0] sum_base = block_first ? 17'd0 : total_sum;
-        wire [11:0] low_base = block_first ? 12'd0 : total_low;
-        wire [12:0] high_base = block_first ? 13'd0 : total_high;
-        wire [2:0] carry_base = block_first ? 3'd0 : total_carry;
-        wire [16:0] sum_next = sum_base + kept_sums[12:0] + kept_sums[25:13] + kept_sums[38:26] + kept_sums[51:39];
-        wire [14:0] low_next = low_base + kept_squares[11:0] + kept_squares[32:21] + kept_squares[53:42] + kept_squares[74:63];
-        wire [12:0] high_next = high_base + carry_base + kept_squares[20:12] + kept_squares[41:33] + kept_squares[62:54] + kept_squares[83:75];
-
-        always @(posedge clk) begin
-            total_sum <= sum_next;
-            total_low <= low_next[11:0];
-            total_carry <= low_next[14:12];
-            total_high <= high_next;
-            if (sum_handover) begin
-                window_sum <= total_sum;
-                window_square <= {total_high + {10'd0, total_carry}, total_low};
-            end
-        end
-
-        assign window_sums[17*lane +: 17] = window_sum;
-        assign window_squares[25*lane +: 25] = window_square;
+always @(posedge clk) begin
+    if (block_first || block_middle) begin
+        lead_sum <= lead_sum_next[16:0];
+        lead_sum_carry <= lead_sum_next[48:32];
+        lead_square <= lead_square_next[24:0];
+        lead_square_carry <= lead_square_next[56:32];
     end
-endgenerate
+    if (block_first) begin
+        first_sums <= block_sums[38:0];
+        first_squares <= block_squares[62:0];
+    end
+end
 
-// RADICAND
-// One datapath serves the lanes in ten steps. For lane l, step 2l adds the
-// rows of S times the low nine bits of S in carry-save form, step 2l+1 the
-// rows of the high eight bits, step 2l+2 forms 400 Q - S^2 with the low
-// half resolved and step 2l+3 resolves the high half.
+// The radicand stage steps S by both columns in step 2l+1, and Q by the
+// entering column in step 2l and by the leaving one in step 2l+1.
 wire [2:0] radicand_lane = radicand_count[3:1];
 wire radicand_high = radicand_count[0];
-wire [2:0] finish_lane = radicand_lane - 3'd1;
-wire [16:0] lane_sum = window_sums[17*radicand_lane[1:0] +: 17];
-wire [24:0] lane_square = window_squares[25*finish_lane[1:0] +: 25];
-wire [8:0] digits = radicand_high ? {1'b0, lane_sum[16:9]} : lane_sum[8:0];
-wire [31:0] lane_shifted = radicand_high ? {6'd0, lane_sum, 9'd0} : {15'd0, lane_sum};
+wire lane_steps = (radicand_start || radicand_busy) && radicand_lane < 3'd3;
+wire [63:0] sum_step = carry_save({15'd0, window_sum}, {19'd0, enter_sums[12:0]}, ~{19'd0, leave_sums[12:0]});
+wire [32:0] stepped_sum = add_select(sum_step[31:0], sum_step[63:32], 1'b1);
+wire [31:0] square_step = radicand_high ? ~{11'd0, leave_squares[20:0]} : {11'd0, enter_squares[20:0]};
+wire [32:0] stepped_square = add_select({7'd0, window_square}, square_step, radicand_high);
 
-reg [31:0] square_sum;          // S^2 so far, carry-save
+always @(posedge clk) begin
+    if (block_last) begin
+        window_sum <= lead_sum_total[16:0];
+        window_square <= lead_square_total[24:0];
+        enter_sums <= block_sums[38:0];
+        enter_squares <= block_squares[62:0];
+        leave_sums <= first_sums;
+        leave_squares <= first_squares;
+    end else if (lane_steps) begin
+        window_square <= stepped_square[24:0];
+        if (radicand_high) begin
+            window_sum <= stepped_sum[16:0];
+            enter_sums <= enter_sums >> 13;
+            enter_squares <= enter_squares >> 21;
+            leave_sums <= leave_sums >> 13;
+            leave_squares <= leave_squares >> 21;
+        end
+    end
+end
+
+// RADICAND
+// One carry-save tree serves the lanes in ten steps. Step 2l adds 400 Q to
+// the complemented rows of S times the low nine bits of S, and step 2l+1
+// the complemented rows of the high eight bits. The nine 1s that complete
+// the rows of a step go into the zero bits of 16 Q or into a row of their
+// own. Steps 2l+2 and 2l+3 resolve the low and the high half of 400 Q - S^2.
+reg [31:0] square_sum;          // 400 Q - S^2 so far, carry-save
 reg [31:0] square_carry;
-reg [15:0] finish_sum;          // high half of 400 Q - S^2, carry-save
+reg [15:0] finish_sum;          // high half, carry-save
 reg [15:0] finish_carry;
 reg [15:0] finish_low;
 reg finish_low_carry;
+
+wire [2:0] finish_lane = radicand_lane - 3'd1;
+wire [8:0] digits = radicand_high ? {1'b0, window_sum[16:9]} : window_sum[8:0];
+wire [31:0] lane_shifted = radicand_high ? {6'd0, window_sum, 9'd0} : {15'd0, window_sum};
+wire [31:0] base_a = radicand_high ? square_sum : {window_square[23:0], 8'd0};
+wire [31:0] base_b = radicand_high ? square_carry : {window_square, 7'd0};
+wire [31:0] base_c = radicand_high ? 32'd9 : {3'd0, window_square, 4'b1001};
 
 wire [287:0] rows;
 genvar row;
 generate
     for (row = 0; row < 9; row = row + 1) begin : g_row
-        assign rows[32*row +: 32] = digits[row] ? lane_shifted << row : 32'd0;
+        assign rows[32*row +: 32] = digits[row] ? ~(lane_shifted << row) : 32'hffffffff;
     end
 endgenerate
 
-wire [31:0] held_sum = radicand_high ? square_sum : 32'd0;
-wire [31:0] held_carry = radicand_high ? square_carry : 32'd0;
 wire [63:0] level_1a = carry_save(rows[31:0], rows[63:32], rows[95:64]);
 wire [63:0] level_1b = carry_save(rows[127:96], rows[159:128], rows[191:160]);
 wire [63:0] level_1c = carry_save(rows[223:192], rows[255:224], rows[287:256]);
+wire [63:0] level_1d = carry_save(base_a, base_b, base_c);
 wire [63:0] level_2a = carry_save(level_1a[31:0], level_1a[63:32], level_1b[31:0]);
 wire [63:0] level_2b = carry_save(level_1b[63:32], level_1c[31:0], level_1c[63:32]);
 wire [63:0] level_3a = carry_save(level_2a[31:0], level_2a[63:32], level_2b[31:0]);
-wire [63:0] level_3b = carry_save(level_2b[63:32], held_sum, held_carry);
+wire [63:0] level_3b = carry_save(level_2b[63:32], level_1d[31:0], level_1d[63:32]);
 wire [63:0] level_4 = carry_save(level_3a[31:0], level_3a[63:32], level_3b[31:0]);
 wire [63:0] level_5 = carry_save(level_4[31:0], level_4[63:32], level_3b[63:32]);
 
-// 400 Q - S^2 = 256 Q + 128 Q + 16 Q + ~sum + ~carry + 2
-wire [63:0] finish_1a = carry_save({lane_square[23:0], 8'd0}, {lane_square, 7'd0}, {3'd0, lane_square, 4'd0});
-wire [63:0] finish_1b = carry_save(~square_sum, ~square_carry, 32'd2);
-wire [63:0] finish_2 = carry_save(finish_1a[31:0], finish_1a[63:32], finish_1b[31:0]);
-wire [63:0] finish_3 = carry_save(finish_2[31:0], finish_2[63:32], finish_1b[63:32]);
-wire [16:0] low_half = {1'b0, finish_3[15:0]} + {1'b0, finish_3[47:32]};
-wire [16:0] high_total = {finish_sum, 1'b1} + {finish_carry, finish_low_carry};
-wire [15:0] high_half = high_total[16:1];
+wire [32:0] low_half = add_select({16'd0, square_sum[15:0]}, {16'd0, square_carry[15:0]}, 1'b0);
+wire [32:0] high_half = add_select({16'd0, finish_sum}, {16'd0, finish_carry}, finish_low_carry);
 
 always @(posedge clk) begin
     square_sum <= level_5[31:0];
     square_carry <= level_5[63:32];
-    finish_sum <= finish_3[31:16];
-    finish_carry <= finish_3[63:48];
+    finish_sum <= square_sum[31:16];
+    finish_carry <= square_carry[31:16];
     finish_low <= low_half[15:0];
     finish_low_carry <= low_half[16];
 end
 
 wire [127:0] radicands;
 
+genvar lane;
 generate
     for (lane = 0; lane < 4; lane = lane + 1) begin : g_radicand
         reg [31:0] radicand;
 
         always @(posedge clk) begin
             if (radicand_high && finish_lane == lane) begin
-                radicand <= {high_half, finish_low};
+                radicand <= {high_half[15:0], finish_low};
             end
         end
 
@@ -502,8 +567,8 @@ endgenerate
 // RADICAND AND SQUARE ROOT CONTROL
 // The radicand stage may start in the cycle a square root takes the
 // radicands, since its first radicand write comes three cycles later.
-wire sqrt_start = radicand_full && !norms_valid && !sqrt_busy;
-wire radicand_start = window_full && !radicand_busy && (!radicand_full || sqrt_start);
+assign sqrt_start = radicand_full && !norms_valid && !sqrt_busy;
+assign radicand_start = window_full && !radicand_busy && (!radicand_full || sqrt_start);
 wire sqrt_last = sqrt_busy && sqrt_count == 3'd7;
 
 always @(posedge clk or negedge rst_n) begin
@@ -524,9 +589,9 @@ always @(posedge clk or negedge rst_n) begin
         sqrt_count <= 3'd0;
         norms_valid <= 1'b0;
     end else begin
-        if (sum_handover) begin
+        if (block_last) begin
             window_full <= 1'b1;
-        end else if (radicand_count == 4'd8) begin
+        end else if (window_release) begin
             window_full <= 1'b0;
         end
 
@@ -573,13 +638,16 @@ assign norms_ready = norms_valid;
 // digit d is the largest with 16 R + b - (8 r d + d^2) >= 0, where b is the
 // next four radicand bits. The trials for d = 1, 2 and 3 run in parallel,
 // the last one against 8 t + 1 with t = 3 r + 1 kept in a register. The
-// first digit comes from the top four radicand bits alone.
+// first digit comes from the top four radicand bits alone. Before the last
+// digit r is below 2^14 and R at most 2 r, so the trials need 19 bits.
 generate
     for (lane = 0; lane < 4; lane = lane + 1) begin : g_root
-        reg [31:0] shifted;
-        reg [16:0] remainder;
+        reg [27:0] shifted;
+        reg [14:0] remainder;
         reg [15:0] root;
         reg [15:0] triple;
+        reg [15:0] triple_less;         // t - 1
+        reg [15:0] triple_more;         // t + 1
         reg flat;
         wire [31:0] radicand = radicands[32*lane +: 32];
         wire [3:0] top = radicand[31:28];
@@ -587,34 +655,45 @@ generate
         wire [3:0] first_square = {first_digit == 2'd3, first_digit == 2'd2, 1'b0, first_digit[0]};
         wire [3:0] first_triple = {1'b0, first_digit, 1'b0} + {2'd0, first_digit} + 4'd1;
 
-        wire [20:0] partial = {remainder, shifted[31:28]};
-        wire [21:0] trial_one = {1'b0, partial} - {3'd0, root, 3'b001};
-        wire [21:0] trial_two = {1'b0, partial} - {2'd0, root, 4'b0100};
-        wire [21:0] trial_three = {1'b0, partial} - {3'd0, triple, 3'b001};
-        wire fits_one = !trial_one[21];
-        wire fits_two = !trial_two[21];
-        wire fits_three = !trial_three[21];
+        wire [18:0] partial = {remainder, shifted[27:24]};
+        wire [32:0] trial_one = add_select({13'd0, partial}, ~{13'd0, root, 3'b001}, 1'b1);
+        wire [32:0] trial_two = add_select({13'd0, partial}, ~{13'd0, root[14:0], 4'b0100}, 1'b1);
+        wire [32:0] trial_three = add_select({13'd0, partial}, ~{13'd0, triple, 3'b001}, 1'b1);
+        wire fits_one = trial_one[32];
+        wire fits_two = trial_two[32];
+        wire fits_three = trial_three[32];
         wire [1:0] digit = fits_three ? 2'd3 : fits_two ? 2'd2 : {1'b0, fits_one};
-        wire [15:0] triple_base = {triple[13:0], 2'b00};
 
+        // The next t is 4 t + 3 d - 3. With t - 1 and t + 1 kept beside t,
+        // all three follow from the digit without an adder.
         always @(posedge clk) begin
-            shifted <= sqrt_start ? {radicand[27:0], 4'd0} : {shifted[27:0], 4'd0};
+            shifted <= sqrt_start ? radicand[27:0] : {shifted[23:0], 4'd0};
 
             if (sqrt_start) begin
-                remainder <= {13'd0, top - first_square};
+                remainder <= {11'd0, top - first_square};
                 triple <= {12'd0, first_triple};
+                triple_less <= {12'd0, first_triple - 4'd1};
+                triple_more <= {12'd0, first_triple + 4'd1};
             end else if (fits_three) begin
-                remainder <= trial_three[16:0];
-                triple <= triple_base + 16'd6;
+                remainder <= trial_three[14:0];
+                triple <= {triple_more[13:0], 2'b10};
+                triple_less <= {triple_more[13:0], 2'b01};
+                triple_more <= {triple_more[13:0], 2'b11};
             end else if (fits_two) begin
-                remainder <= trial_two[16:0];
-                triple <= triple_base + 16'd3;
+                remainder <= trial_two[14:0];
+                triple <= {triple[13:0], 2'b11};
+                triple_less <= {triple[13:0], 2'b10};
+                triple_more <= {triple_more[13:0], 2'b00};
             end else if (fits_one) begin
-                remainder <= trial_one[16:0];
-                triple <= triple_base;
+                remainder <= trial_one[14:0];
+                triple <= {triple[13:0], 2'b00};
+                triple_less <= {triple_less[13:0], 2'b11};
+                triple_more <= {triple[13:0], 2'b01};
             end else begin
-                remainder <= partial[16:0];
-                triple <= triple_base - 16'd3;
+                remainder <= partial[14:0];
+                triple <= {triple_less[13:0], 2'b01};
+                triple_less <= {triple_less[13:0], 2'b00};
+                triple_more <= {triple_less[13:0], 2'b10};
             end
 
             if (sqrt_start) begin

@@ -435,3 +435,66 @@ outside delay each, a quarter of the 40 ns shift period, bits 0 to 6 against
 ``clk`` and bit 7 against ``reg_clk``. The chains take 1,666 or 1,667 flops
 each on ``clk`` and 85 on ``reg_clk``. Each chain is cut from the die by
 its x position and walked in vertical strips, so its wire stays local.
+
+Floorplan
+---------
+
+The block lies between the scaler to the north and the CPU subsystem to the
+south. Its outline follows from the utilization target of 46% (standard
+cells with taps, and the SRAMs, over the core) at about 4:1.
+
+==================================  ===========================
+item                                size
+==================================  ===========================
+ten SRAMs, 683.1 x 416.54 um each   2.845 mm2
+cells and taps, placed (run r01)    0.624 mm2
+core at 46%                         7.54 mm2
+outline used                        5,440 x 1,360 um (7.40 mm2)
+==================================  ===========================
+
+The outline of 5,440 x 1,360 um was set from the plan's estimate of 0.56 mm2
+of cells and taps, and gives 47.4% with the placed design of run r01. It is
+set again from the placed cell area when the RTL is frozen.
+
+The SRAMs stand in two rows of five, each 3,655.5 um wide with 60 um gaps and
+centred at x = 892 um:
+
+- the north row (U0, U1, C0, U2, U3) in R0, so that port 0 faces the middle
+  channel and port 1's data pins face the north channel
+- the south row (T0, T1, C1, T2, T3) in MX, mirrored so that port 0 again
+  faces the middle channel
+
+Bank ``b`` of both images stands in the same column, and the classifier
+SRAMs stand in the centre column beside the sequencer. The SRAMs are never
+rotated, because their met4 rings must cross the met5 straps. Each row is
+moved to the nearest row boundary that puts its top edge about 0.8 um above a
+multiple of 6.9 um, which routes cleanly past the SRAM pins. The channels
+then come out at 95.2 um (south), 342.3 um (middle) and 89.4 um (north).
+Every SRAM has a 10 um halo, and soft blockages keep general logic out of
+the side gaps while admitting the pin drivers and repeaters.
+
+The longest wire of the block is the carry from the port-1 capture flops of
+U0 or T0 to the lanes in the centre, about 2.3 mm. It fits one cycle with
+repeaters (about 4.2 ns at ss of the 10.9 ns left after uncertainty and
+skew), and no stage of the fetch pipeline can absorb more.
+
+The pixel pins sit on the north edge over the gap between U1 and C0, on met2
+at a pitch of 1.38 um. The 151 south pins spread over 354 um centred under
+C1 at a pitch of 2.30 um, with the register port to the west, the
+detections to the east, and the clock, reset and test pins between them. The
+short edges carry no pins.
+
+Signals use met1 to met4. The grid has met1 rails, and met4 and met5 straps
+of 1.6 um at a pitch of 27.2 um over the whole core, joined to each SRAM's
+met4 ring. The block is fed where the SoC's met5 straps continue into it, at
+both ends of every met5 strap, and those points are the power sources for
+the static IR-drop analysis, with 6 mW for each SRAM.
+
+The SRAM Liberty limits the address and mask pins to a transition of
+0.04 ns, which no cell meets (a buf_16 on a bare pin gives about 46 ps at
+ss). A buf_8 within 20 um of such a pin drives about 11 fF (6.9 fF of pin
+and 4 fF of wire) in 0.09 ns at ss, even from a 1.5 ns input transition. The
+flow therefore places a buf_8 within 20 um of every such pin and holds the
+pins to 0.15 ns in a run-time copy of the SRAM Liberty. OpenSTA takes no
+transition limit on a pin in an SDC, so the sign-off configuration lists
+these pins with that reason, and they are held to the SDC's design limit.

@@ -30,3 +30,13 @@ pin is an estimate. A dash means that the stage did not measure it.
      - \-
      - \-
      - 552,362
+   * - r02
+     - dac0e71
+     - placement, scan stitched
+     - 44,957
+     - -0.052
+     - -0.133
+     - \-
+     - \-
+     - \-
+     - 545,524

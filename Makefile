@@ -63,6 +63,27 @@ place-report: place
 	    $(KLAYOUT_PYTHON) flow/layout_image.py $(BUILD)/place.def $(BUILD)/reports/place.png
 	@cat $(BUILD)/reports/place.summary.rpt
 
+# CLOCK TREE, ROUTING AND FINISHING
+.PHONY: cts route finish gds
+
+BACK = flow/settings_back.tcl $(COMMON)
+
+cts: place
+	@$(STAGE) cts $(BUILD)/cts.odb "flow/cts.tcl $(BACK) $(SDC) $(BUILD)/place.stamp" \
+	    $(OPENROAD) flow/cts.tcl
+
+route: cts
+	@$(STAGE) route $(BUILD)/route.odb "flow/route.tcl $(BACK) $(SDC) $(BUILD)/cts.stamp" \
+	    $(OPENROAD) flow/route.tcl
+
+finish: route
+	@$(STAGE) finish $(BUILD)/final.odb "flow/finish.tcl $(BACK) $(SDC) $(BUILD)/route.stamp" \
+	    $(OPENROAD) flow/finish.tcl
+
+gds: finish
+	@$(STAGE) gds $(BUILD)/final.gds "flow/stream_gds.py $(BUILD)/finish.stamp" \
+	    $(KLAYOUT_PYTHON) flow/stream_gds.py $(BUILD)/final.def $(BUILD)/final.gds $(BUILD)/reports/final.png
+
 # CHECKS
 .PHONY: check-floorplan check-floorplan-bad
 

@@ -15,6 +15,22 @@ set_parasitic_layers
 
 set_placement_padding -global -left $place_pad -right $place_pad
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set block [ord::get_db_block]
+
+# SRAM CLOCK PINS
+# The tree builder puts the SRAM clock pins on a macro tree of their own and
+# balances it against the gated branches with long delay chains, which left
+# SRAMs up to 1.4 ns after the flops. The pins are taken off for the build
+# and joined to the nearest ungated leaf net afterwards.
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $sram_master} continue
+    foreach pin {clk0 clk1} {
+        set iterm [$inst findITerm $pin]
+        lappend sram_clock_pins $iterm [[$iterm getNet] getName]
+        $iterm disconnect
+    }
+}
 
 # CLOCK TREE
 # The tree is built without the tool's own rule, and the trunk gets one
@@ -22,9 +38,156 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
     -sink_clustering_max_diameter $clock_cluster_diameter -apply_ndr none
+
+# Leaf nets reached from the port through clock buffers alone
+set leaves {}
+foreach {iterm port} $sram_clock_pins {
+    if {[dict exists $leaves $port]} continue
+    set front [list [$block findNet $port]]
+    set found {}
+    while {[llength $front]} {
+        set next {}
+        foreach net $front {
+            set flops 0
+            foreach load [$net getITerms] {
+                if {![$load isInputSignal]} continue
+                set master [[$load getInst] getMaster]
+                if {[string match sky130_fd_sc_hd__clkbuf_* [$master getName]]} {
+                    set output [[[$load getInst] findITerm X] getNet]
+                    if {$output ne "NULL"} { lappend next $output }
+                } elseif {[regexp {^sky130_fd_sc_hd__s?df} [$master getName]]} {
+                    incr flops
+                }
+            }
+            if {$flops} { lappend found $net }
+        }
+        set front $next
+    }
+    dict set leaves $port $found
+}
+foreach {iterm port} $sram_clock_pins {
+    set box [$iterm getBBox]
+    set best ""
+    foreach net [dict get $leaves $port] {
+        foreach load [$net getITerms] {
+            if {[$load isOutputSignal]} { set driver [[$load getInst] getBBox] }
+        }
+        set distance [expr {abs([$driver xMin] - [$box xMin]) + abs([$driver yMin] - [$box yMin])}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} { error "no ungated leaf net of $port for [[$iterm getInst] getName]" }
+    $iterm connect $best
+}
+puts "SRAM clock pins: [expr {[llength $sram_clock_pins] / 2}] joined to leaf nets"
+
 repair_clock_nets
 detailed_placement
 connect_supplies
+
+# PROPAGATED CLOCKS
+# The port budgets count from the built tree, so the constraints are read
+# again once it exists.
+set ::clock_tree_built 1
+read_constraints $sdc_func
+estimate_parasitics -placement
+
+# SKEW PADDING
+# The builder's balance of the gated branches against the free ones, and of
+# sinks hung on upper levels, is off by up to 0.8 ns at ss. Each branch is
+# delayed at its input by as many pad buffers as fit between its latest sink
+# and the latest sink of its clock, top down, so a branch is padded once for
+# all sinks below it.
+proc sink_arrivals {} {
+    sta::worst_slack_cmd max
+    set arrivals {}
+    foreach pin [sta::all_registers -clock_pins] {
+        set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+        while {[$paths has_next]} {
+            set path [$paths next]
+            if {[regexp {^\d+ ss \^max \S+ \^ \(clock prop\)} [$path tag]]} {
+                dict set arrivals [sta::sta_to_db_pin $pin] [sta::time_sta_ui [$path arrival]]
+                break
+            }
+        }
+        $paths finish
+    }
+    return $arrivals
+}
+
+proc latest_below {iterm} {
+    global arrivals latest branches
+    if {[dict exists $arrivals $iterm]} {
+        dict set branches $iterm {}
+        dict set latest $iterm [dict get $arrivals $iterm]
+        return [dict get $arrivals $iterm]
+    }
+    set output ""
+    foreach other [[$iterm getInst] getITerms] {
+        if {[$other isOutputSignal] && [$other getNet] ne "NULL"} { set output $other }
+    }
+    set time -1e9
+    set below {}
+    if {$output ne ""} {
+        foreach load [[$output getNet] getITerms] {
+            if {![$load isInputSignal]} continue
+            set load_time [latest_below $load]
+            if {$load_time > -1e8} {
+                lappend below $load
+                set time [expr {max($time, $load_time)}]
+            }
+        }
+    }
+    dict set branches $iterm $below
+    dict set latest $iterm $time
+    return $time
+}
+
+proc plan_pads {iterm target padded} {
+    global latest branches pads clock_pad_delay
+    set count [expr {max(0, int(floor(($target - [dict get $latest $iterm] - $padded) / $clock_pad_delay)))}]
+    if {$count} { lappend pads $iterm $count }
+    foreach load [dict get $branches $iterm] {
+        plan_pads $load $target [expr {$padded + $count * $clock_pad_delay}]
+    }
+}
+
+set padded 0
+for {set round 1} {$round <= $clock_pad_rounds} {incr round} {
+    set arrivals [sink_arrivals]
+    set latest {}
+    set branches {}
+    set pads {}
+    foreach port {clk reg_clk} {
+        set roots {}
+        set target -1e9
+        foreach load [[[$block findBTerm $port] getNet] getITerms] {
+            if {![$load isInputSignal]} continue
+            lappend roots $load
+            set target [expr {max($target, [latest_below $load])}]
+        }
+        foreach root $roots { plan_pads $root $target 0.0 }
+    }
+    set added 0
+    foreach {iterm count} $pads {
+        set pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        set box [$iterm getBBox]
+        set location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
+        for {set i 0} {$i < $count} {incr i} {
+            insert_buffer -load_pins [list $pin] -buffer_cell $clock_pad_cell -location $location \
+                -buffer_name clock_pad_${round}_$added
+            [$iterm getNet] setSigType CLOCK
+            incr added
+        }
+    }
+    puts "skew padding round $round: $added buffers on [expr {[llength $pads] / 2}] branches"
+    incr padded $added
+    if {!$added} break
+    detailed_placement
+    estimate_parasitics -placement
+}
 
 # TRUNK RULE
 # Nets that only feed clock buffers form the trunk. The leaf nets keep the
@@ -32,8 +195,8 @@ connect_supplies
 set trunk {}
 if {$clock_trunk_ndr} {
     create_ndr -name clock_trunk -width {met1:met4 *2} -spacing {met1:met4 *2}
-    set trunk_ndr [[ord::get_db_block] findNonDefaultRule clock_trunk]
-    foreach net [[ord::get_db_block] getNets] {
+    set trunk_ndr [$block findNonDefaultRule clock_trunk]
+    foreach net [$block getNets] {
         if {[$net getSigType] ne "CLOCK"} continue
         set loads 0
         set buffers 0
@@ -49,13 +212,6 @@ if {$clock_trunk_ndr} {
     }
 }
 puts "clock trunk rule on [llength $trunk] nets"
-
-# PROPAGATED CLOCKS
-# The port budgets count from the built tree, so the constraints are read
-# again once it exists.
-set ::clock_tree_built 1
-read_constraints $sdc_func
-estimate_parasitics -placement
 
 tee -quiet -file $reports/cts.skew_before_repair.rpt {report_clock_skew -setup -scenes ss}
 puts [format "before repair: setup %.3f ns at ss, hold %.3f ns at ff" \
@@ -88,6 +244,7 @@ puts $summary [format "setup_wns_ss_ns  %.3f" [sta::time_sta_ui [sta::worst_slac
 puts $summary [format "setup_tns_ss_ns  %.3f" [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene ss] max]]]
 puts $summary [format "hold_wns_ff_ns   %.3f" [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ff] min]]]
 puts $summary [format "hold_wns_ss_ns   %.3f" [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] min]]]
+puts $summary [format "skew_pad_buffers %d" $padded]
 puts $summary [format "trunk_nets       %d" [llength $trunk]]
 close $summary
 puts [read [open $reports/cts.summary.rpt]]

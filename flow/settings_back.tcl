@@ -1,9 +1,15 @@
 # CLOCK TREE
 set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
-set clock_cluster_size 20
-set clock_cluster_diameter 60.0      ;# um
-set clock_trunk_ndr 1                ;# double width and spacing above the leaf nets
+set clock_cluster_size 30
+set clock_cluster_diameter 100.0     ;# um
+set clock_pad_cell sky130_fd_sc_hd__clkbuf_2
+set clock_pad_delay 0.25             ;# ns at ss, at least what one clkbuf_2 adds, so padding never overshoots
+set clock_pad_rounds 2
+# The trunk rule of double width and spacing is left off. With it, global
+# routing disabled the rule net by net (GRT-0273) and still had overflow
+# after 270 iterations, and without it the same placement routed.
+set clock_trunk_ndr 0
 set clock_skew_limit 0.7             ;# ns, at ss and ff
 
 # TIMING REPAIR
@@ -11,7 +17,12 @@ set hold_margin 0.05
 set hold_share_limit 8.0             ;# percent of the standard-cell area
 
 # GLOBAL ROUTE
-set route_adjustments {met1 0.45 met2 0.35 met3 0.1 met4 0.1}
+# The logic fills the channel between the SRAM rows, and the port and SRAM
+# port 1 nets cross the rows through the 60 um gaps. With 0.45, 0.35, 0.1
+# and 0.1 the channel read 96 to 99 % usage from x = 1600 to 2800 um after
+# the first pass and still overflowed after 40 iterations. 0.3, 0.2, 0.05
+# and 0.05 left 6 overflows after 30. These values route with no overflow.
+set route_adjustments {met1 0.2 met2 0.1 met3 0.0 met4 0.0}
 set sram_antenna_gate_area 0.06
 set antenna_diode sky130_fd_sc_hd__diode_2
 set antenna_iterations 5

@@ -1,0 +1,97 @@
+source flow/common.tcl
+source flow/settings_back.tcl
+
+# BUILD FOLDER
+set build [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/flow"}]
+set reports $build/reports
+set sram_lib $build/lib/[file tail $sram_lib]
+file mkdir $reports
+
+# SRAM ANTENNA VIEW
+# The SRAM LEF states no gate area, so nets into the SRAM would go
+# unchecked. A run-time copy gives each input pin a gate area, and the
+# design is read back from DEF against that copy.
+set source [open $sram_lef]
+set text [read $source]
+close $source
+set inputs [regsub -all -line {^(\s*)DIRECTION INPUT ;\s*$} $text \
+    "&\n\\1ANTENNAGATEAREA $sram_antenna_gate_area ;" text]
+set expected [regexp -all -line {^\s*DIRECTION INPUT ;} $text]
+if {$inputs == 0 || $inputs != $expected} {
+    error "antenna gate area added to $inputs of $expected SRAM input pins"
+}
+file mkdir $build/lef
+set sram_lef $build/lef/[file tail $sram_lef]
+set target [open $sram_lef w]
+puts -nonewline $target $text
+close $target
+puts "$sram_lef: gate area on $inputs input pins"
+
+read_views
+read_def $build/cts.def
+# read_def links only the first corner's cells to their LEF masters and
+# marks every ff cell dont-use (ORD-2056), so the marks are reset to the
+# flow's own list
+unset_dont_use [get_lib_cells *]
+dont_use_cells
+set ::clock_tree_built 1
+read_constraints $sdc_func
+set_parasitic_layers
+estimate_parasitics -placement
+
+set_placement_padding -global -left $place_pad -right $place_pad
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# GLOBAL ROUTE
+set layers [lindex $signal_layers 0]-[lindex $signal_layers end]
+set_routing_layers -signal $layers -clock $layers
+foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_report_file $reports/route.congestion.rpt -verbose
+
+# CONGESTION MAP
+# The heat map is filled only in a GUI session, so this stage runs under
+# openroad -gui with QT_QPA_PLATFORM=offscreen.
+if {![gui::enabled]} { error "the congestion map needs openroad -gui" }
+set die [[ord::get_db_block] getDieArea]
+gui::set_display_controls "Heat Maps/Routing Congestion" visible true
+save_image -area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {ord::dbu_to_microns $value}] \
+    -width 2720 $reports/route.congestion.png
+gui::set_display_controls "Heat Maps/Routing Congestion" visible false
+gui::dump_heatmap Routing $reports/route.congestion.csv
+
+# ANTENNAS
+repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
+check_placement -verbose
+connect_supplies
+tee -quiet -file $reports/route.global_antennas.rpt {check_antennas -report_violating_nets}
+
+# GLOBAL ROUTE TIMING
+estimate_parasitics -global_routing
+report_checks -path_delay max -scenes ss -group_path_count 5 -format full_clock_expanded \
+    -fields {slew capacitance fanout} -digits 3 > $reports/route.global_setup_paths.rpt
+report_checks -path_delay min -scenes ff -group_path_count 5 -format full_clock_expanded \
+    -fields {slew capacitance fanout} -digits 3 > $reports/route.global_hold_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/route.global_electrical.rpt
+set summary [open $reports/route.global.rpt w]
+puts $summary [format "setup_wns_ss_ns  %.3f" [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] max]]]
+puts $summary [format "setup_tns_ss_ns  %.3f" [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene ss] max]]]
+puts $summary [format "hold_wns_ff_ns   %.3f" [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ff] min]]]
+puts $summary [format "hold_wns_ss_ns   %.3f" [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] min]]]
+close $summary
+puts [read [open $reports/route.global.rpt]]
+
+write_db $build/global_route.odb
+write_guides $build/route.guide
+if {[info exists ::env(GLOBAL_ONLY)] && $::env(GLOBAL_ONLY)} exit
+
+# DETAILED ROUTE
+set_thread_count $route_threads
+detailed_route -output_drc $reports/route.drc.rpt -bottom_routing_layer [lindex $signal_layers 0] \
+    -top_routing_layer [lindex $signal_layers end] -verbose 1
+set violations [detailed_route_num_drvs]
+puts "detailed route: $violations violations"
+
+check_antennas -report_file $reports/route.antennas.rpt
+write_db $build/route.odb

@@ -74,7 +74,7 @@ cts: place
 
 route: cts
 	@$(STAGE) route $(BUILD)/route.odb "flow/route.tcl $(BACK) $(SDC) $(BUILD)/cts.stamp" \
-	    $(OPENROAD) flow/route.tcl
+	    env QT_QPA_PLATFORM=offscreen openroad -gui -no_init -exit flow/route.tcl
 
 finish: route
 	@$(STAGE) finish $(BUILD)/final.odb "flow/finish.tcl $(BACK) $(SDC) $(BUILD)/route.stamp" \

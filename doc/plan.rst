@@ -498,3 +498,31 @@ flow therefore places a buf_8 within 20 um of every such pin and holds the
 pins to 0.15 ns in a run-time copy of the SRAM Liberty. OpenSTA takes no
 transition limit on a pin in an SDC, so the sign-off configuration lists
 these pins with that reason, and they are held to the SDC's design limit.
+
+Clock tree
+----------
+
+Each clock has one tree from its port, built after placement.
+
+- ``clk`` reaches every core flop, the 90 clock gates and the clock pins of
+  the ten SRAMs. The port-1 clock pins (``clk1``) lie on the SRAMs' outer
+  edges, so the tree reaches them in the north and south channels.
+- ``reg_clk`` reaches the 85 flops of the register domain, south of C1.
+- The tree uses clkbuf_4, clkbuf_8 and clkbuf_16 cells, a clkbuf_16 at the
+  root, and clusters of at most 30 sinks within 100 um.
+- The SRAM clock pins are taken off while the tree is built and joined to
+  the nearest ungated leaf net afterwards. Left on, the builder put them on
+  a macro tree of their own and balanced it against the gated branches with
+  long delay chains, which clocked SRAMs up to 1.4 ns after the flops.
+- The builder balances gated branches against free ones to within about
+  0.8 ns only. Each branch is therefore delayed at its input by clkbuf_2
+  pad cells until its latest sink is no more than 0.25 ns before the
+  latest sink of its clock.
+- No non-default rule is set on the trunk. A rule of double width and
+  spacing left global routing with overflow, and the same placement routed
+  without it.
+
+The skew target is 0.7 ns over every register and SRAM clock pin of each
+clock, at ss and at ff. After the tree the constraints are read again with
+propagated clocks, because the port budgets count from the tree's mean
+arrival, and setup and hold are repaired at ss and ff together.

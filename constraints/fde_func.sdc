@@ -71,9 +71,11 @@ set_input_delay {*}$register_outside -max 4.8 [get_ports {scan_in[7]}]
 set_input_delay {*}$register_outside -min 0.0 [get_ports {scan_in[7]}]
 set_output_delay {*}$register_outside -max 5.4 [get_ports {scan_out[7]}]
 set_output_delay {*}$register_outside -min 0.0 [get_ports {scan_out[7]}]
+# Both test controls are static in every mode, so in the flow they start at
+# the clock edge. A functional budget on them would send setup repair after
+# the scan enables and the reset bypass paths of every flop.
 if {[info exists ::flow_test_free]} {
-    set_input_delay {*}$outside -max 4.8 [get_ports {test_mode scan_en}]
-    set_input_delay {*}$outside -min 0.0 [get_ports {test_mode scan_en}]
+    set_input_delay {*}$outside 0.0 [get_ports {test_mode scan_en}]
 }
 
 # CROSSINGS

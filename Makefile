@@ -143,6 +143,27 @@ signoff-function:
 signoff-early: global-place
 	signoff run signoff/fde.toml --early $(BUILD)/global_place.odb --out build/signoff/early -j $(SIGNOFF_JOBS)
 
+# FULL SIGN-OFF
+# Rebuilds the layout, then runs the sign-off command and the project's own
+# checks on the final database and netlist. Every step runs, and the target
+# fails if any of them failed.
+.PHONY: signoff own-checks-final
+
+own-checks-final: gds
+	@failed=0; \
+	scripts/scan_shift.sh $(BUILD)/final.v $(BUILD)/scan_chains.txt build/scan_shift_final || failed=1; \
+	scripts/four_state.sh $(BUILD)/final.v build/four_state/final || failed=1; \
+	STAGE=final $(OPENROAD) scripts/clock_skew.tcl || failed=1; \
+	STAGE=final $(OPENROAD) scripts/hold_share.tcl || failed=1; \
+	FLOORPLAN_DB=$(BUILD)/final.odb $(OPENROAD) scripts/check_floorplan.tcl || failed=1; \
+	exit $$failed
+
+signoff: gds
+	@failed=0; \
+	signoff run signoff/fde.toml -j $(SIGNOFF_JOBS) || failed=1; \
+	$(MAKE) own-checks-final || failed=1; \
+	exit $$failed
+
 # CONTINUOUS INTEGRATION
 .PHONY: ci ci-layout check-floorplan-placed
 

@@ -2,9 +2,13 @@ include = "signoff/fde.limits.toml"
 design = "design.json"
 patience = 4
 
+# The database judged; stage = "place" or "cts" judges an earlier one while working
+[vars]
+stage = "final"
+
 [files]
 synth = "build/flow/synth.v"
-odb = "build/flow/final.odb"
+odb = "build/flow/$stage.odb"
 gds = "build/flow/final.gds"
 
 # MODES
@@ -51,3 +55,45 @@ name = ["scan_*"]
 modes = ["func"]
 input_ns = [0.0, 4.8]
 output_ns = [0.0, 5.4]
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.request", "u_regs.acknowledge"]
+reason = "the four-phase request and acknowledge levels of the register port, each through an fde_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.stage_1", "u_core_reset.stage_2"]
+modes = ["func"]
+reason = "core reset pin, asserted asynchronously and released through fde_reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["u_reg_reset.stage_1", "u_reg_reset.stage_2"]
+modes = ["func"]
+reason = "register-domain reset pin, asserted asynchronously and released through fde_reset_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset.stage_2"]
+reason = "the synchronized core reset, read in the register domain through an fde_sync for REG_STATUS.CORE_RESET"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.held_address", "u_regs.held_wdata", "u_regs.held_write"]
+reason = "held in reg_clk flops from before the request level rises until the acknowledge returns; the core copies them once it sees the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.read_data"]
+reason = "held in clk flops from before the acknowledge level rises until the request falls; the register domain copies them once it sees the synchronized acknowledge"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the eight chains are stitched after global placement; the RTL ties scan_out low and leaves scan_in and scan_en unread"

@@ -143,6 +143,11 @@ signoff-function:
 signoff-early: global-place
 	signoff run signoff/fde.toml --early $(BUILD)/global_place.odb --out build/signoff/early -j $(SIGNOFF_JOBS)
 
+# The IR-drop feed points, generated from the power grid and committed
+.PHONY: power-sources
+power-sources: pdn
+	$(OPENROAD) scripts/power_sources.tcl
+
 # FULL SIGN-OFF
 # Rebuilds the layout, then runs the sign-off command and the project's own
 # checks on the final database and netlist. Every step runs, and the target

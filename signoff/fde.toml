@@ -1,4 +1,4 @@
-include = "signoff/fde.limits.toml"
+include = ["signoff/fde.limits.toml", "signoff/fde_sources.toml"]
 design = "design.json"
 patience = 4
 
@@ -97,3 +97,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the eight chains are stitched after global placement; the RTL ties scan_out low and leaves scan_in and scan_en unread"
+
+# POWER
+# The workload run gives the activity. The feed points are in the generated
+# signoff/fde_sources.toml.
+[power]
+workload = "test=workload"

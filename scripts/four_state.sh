@@ -23,4 +23,4 @@ iverilog -g2012 -o "$out/four_state.vvp" -DFUNCTIONAL -DUNIT_DELAY=#0 \
 timeout 600 vvp -n "$out/four_state.vvp" > "$out/run.log" 2>&1 || true
 
 grep "FOUR-STATE" "$out/run.log" | tail -5
-tail -1 "$out/run.log" | grep -q "^FOUR-STATE PASS$"
+grep -q "^FOUR-STATE PASS$" "$out/run.log" && ! grep -q "FOUR-STATE FAIL" "$out/run.log"

@@ -7,13 +7,7 @@ set reports $build/reports
 set sram_lib $build/lib/[file tail $sram_lib]
 file mkdir $reports
 
-# The routed database carries the SRAM view with gate areas from route.tcl
-read_lef $tech_lef
-define_corners ss ff
-foreach corner {ss ff} {
-    read_liberty -corner $corner $cell_lib($corner)
-    read_liberty -corner $corner $sram_lib
-}
+read_views
 read_db $build/route.odb
 dont_use_cells
 set ::clock_tree_built 1
@@ -68,8 +62,8 @@ foreach inst [[ord::get_db_block] getInsts] {
 set core [[ord::get_db_block] getCoreArea]
 set wire 0
 foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set wire [expr {$wire + [grt::net_wire_length $net]}]
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+    set wire [expr {$wire + [[$net getWire] getLength]}]
 }
 set summary [open $reports/final.summary.rpt w]
 puts $summary [format "cells            %d" $cells]

@@ -34,6 +34,12 @@ read_def $build/cts.def
 # flow's own list
 unset_dont_use [get_lib_cells *]
 dont_use_cells
+
+# DEF carries no global connection rules, so they are set again
+add_global_connection -net $power_net -pin_pattern {^(VPWR|VPB|vccd1)$} -power
+add_global_connection -net $ground_net -pin_pattern {^(VGND|VNB|vssd1)$} -ground
+connect_supplies
+
 set ::clock_tree_built 1
 read_constraints $sdc_func
 set_parasitic_layers
@@ -48,7 +54,31 @@ set_routing_layers -signal $layers -clock $layers
 foreach {layer adjustment} $route_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
+global_route -verbose
+estimate_parasitics -global_routing
+
+# ANTENNAS
+repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
+connect_supplies
+
+# GLOBAL ROUTE REPAIR
+# Routed around the crowded channel and loaded with diodes, long nets read
+# far slower than their placement estimate (2.6 ns slews behind sdfrtp_1 and
+# buf_2 drivers, -1.4 ns of setup), so the design is repaired on
+# global-route parasitics. Incremental global routing lost count of edge
+# usage during timing repair (GRT-0228, usage 65535), so the repair runs
+# without it, and the design is routed and its antennas repaired again.
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+connect_supplies
 global_route -congestion_report_file $reports/route.congestion.rpt -verbose
+repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
+check_placement -verbose
+connect_supplies
+tee -quiet -file $reports/route.global_antennas.rpt {check_antennas -report_violating_nets}
 
 # CONGESTION MAP
 # The heat map is filled only in a GUI session, so this stage runs under
@@ -60,12 +90,6 @@ save_image -area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMa
     -width 2720 $reports/route.congestion.png
 gui::set_display_controls "Heat Maps/Routing Congestion" visible false
 gui::dump_heatmap Routing $reports/route.congestion.csv
-
-# ANTENNAS
-repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
-check_placement -verbose
-connect_supplies
-tee -quiet -file $reports/route.global_antennas.rpt {check_antennas -report_violating_nets}
 
 # GLOBAL ROUTE TIMING
 estimate_parasitics -global_routing
@@ -88,8 +112,7 @@ if {[info exists ::env(GLOBAL_ONLY)] && $::env(GLOBAL_ONLY)} exit
 
 # DETAILED ROUTE
 set_thread_count $route_threads
-detailed_route -output_drc $reports/route.drc.rpt -bottom_routing_layer [lindex $signal_layers 0] \
-    -top_routing_layer [lindex $signal_layers end] -verbose 1
+detailed_route -output_drc $reports/route.drc.rpt -verbose 1
 set violations [detailed_route_num_drvs]
 puts "detailed route: $violations violations"
 

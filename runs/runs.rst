@@ -7,6 +7,9 @@ slack at ff, and area is the standard-cell area without taps. SRAM timing
 rests on the macro's typical-only view, so every slack that involves an SRAM
 pin is an estimate. A dash means that the stage did not measure it.
 
+The RTL is frozen at commit dac0e71, the RTL of runs r02 to r04. Its bench,
+coverage and mutant checks pass there.
+
 .. list-table::
    :header-rows: 1
 
@@ -40,3 +43,23 @@ pin is an estimate. A dash means that the stage did not measure it.
      - \-
      - \-
      - 545,524
+   * - r03
+     - 2690041
+     - clock tree; route stopped
+     - 44,932
+     - 0.000
+     - 0.000
+     - +0.050
+     - 0
+     - \-
+     - 543,072
+   * - r04
+     - uncommitted
+     - detailed route, not finished
+     - \-
+     - -0.822
+     - -18.020
+     - -0.072
+     - 0
+     - 28,645
+     - \-

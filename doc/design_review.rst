@@ -178,3 +178,17 @@ Second review
        are refused unless ``STATUS.STOPPED`` is set.
      - ``errors`` (writes during a tile are refused; ``ENABLE`` cleared in
        mid-tile)
+
+Results so far
+--------------
+
+- The bench runs that cover DR1 to DR6, DR9, DR10 and DR12 to DR16 pass on
+  the frozen RTL (commit dac0e71), with ``classifier_cycles`` at 4.68.
+- DR7: the floorplan check of run r03 finds every pin on its edge and in its
+  window, with the 151 south pins over 354 um.
+- DR8: the placement stage puts a buf_8 within 20 um of every SRAM address
+  and mask pin (162 drivers in r01). The sign-off electrical check on a
+  routed database has not been run yet.
+- DR11: the routed slack of the capture-to-lane paths is open until a
+  routed database exists. After the tree of r03, on placement estimates, no
+  such path is among the failing ones.

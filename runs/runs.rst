@@ -54,12 +54,12 @@ coverage and mutant checks pass there.
      - \-
      - 543,072
    * - r04
-     - uncommitted
-     - detailed route, not finished
+     - experiment
+     - detailed route
      - \-
-     - -0.822
-     - -18.020
-     - -0.072
+     - -7.026
+     - -3,149
+     - -0.451
      - 0
-     - 28,645
+     - 0
      - \-

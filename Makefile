@@ -64,7 +64,7 @@ place-report: place
 	@cat $(BUILD)/reports/place.summary.rpt
 
 # CLOCK TREE, ROUTING AND FINISHING
-.PHONY: cts route finish gds
+.PHONY: cts sram-lef route-global route eco finish gds
 
 BACK = flow/settings_back.tcl $(COMMON)
 
@@ -72,12 +72,28 @@ cts: place
 	@$(STAGE) cts $(BUILD)/cts.odb "flow/cts.tcl $(BACK) $(SDC) $(BUILD)/place.stamp" \
 	    $(OPENROAD) flow/cts.tcl
 
-route: cts
-	@$(STAGE) route $(BUILD)/route.odb "flow/route.tcl $(BACK) $(SDC) $(BUILD)/cts.stamp" \
-	    env QT_QPA_PLATFORM=offscreen openroad -gui -no_init -exit flow/route.tcl
+# Global routing runs under the GUI, which alone fills the congestion map;
+# detailed routing runs in a fresh session (see flow/route.tcl)
+# The SRAM abstract with antenna gate areas, for routing and the sign-off
+sram-lef:
+	@$(STAGE) sram_lef $(BUILD)/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef "flow/sram_lef.tcl $(BACK)" \
+	    tclsh flow/sram_lef.tcl
 
-finish: route
-	@$(STAGE) finish $(BUILD)/final.odb "flow/finish.tcl $(BACK) $(SDC) $(BUILD)/route.stamp" \
+route-global: cts sram-lef
+	@$(STAGE) route_global $(BUILD)/global_route.odb "flow/route.tcl $(BACK) $(SDC) $(BUILD)/cts.stamp $(BUILD)/sram_lef.stamp" \
+	    env ROUTE_STEP=global QT_QPA_PLATFORM=offscreen openroad -gui -no_init -exit flow/route.tcl
+
+route: route-global
+	@$(STAGE) route $(BUILD)/route.odb "flow/route.tcl $(BACK) $(BUILD)/route_global.stamp" \
+	    env ROUTE_STEP=detailed $(OPENROAD) flow/route.tcl
+
+# One ECO round on the routed database's own extracted parasitics
+eco: route
+	@$(STAGE) eco $(BUILD)/eco.odb "flow/eco.tcl flow/calibrated_rc.tcl $(BACK) $(SDC) $(BUILD)/route.stamp" \
+	    $(OPENROAD) flow/eco.tcl
+
+finish: eco
+	@$(STAGE) finish $(BUILD)/final.odb "flow/finish.tcl $(BACK) $(SDC) $(BUILD)/eco.stamp" \
 	    $(OPENROAD) flow/finish.tcl
 
 gds: finish
@@ -152,7 +168,7 @@ power-sources: pdn
 # Rebuilds the layout, then runs the sign-off command and the project's own
 # checks on the final database and netlist. Every step runs, and the target
 # fails if any of them failed.
-.PHONY: signoff own-checks-final
+.PHONY: signoff own-checks-final review-checks-bad
 
 own-checks-final: gds
 	@failed=0; \
@@ -161,7 +177,20 @@ own-checks-final: gds
 	STAGE=final $(OPENROAD) scripts/clock_skew.tcl || failed=1; \
 	STAGE=final $(OPENROAD) scripts/hold_share.tcl || failed=1; \
 	FLOORPLAN_DB=$(BUILD)/final.odb $(OPENROAD) scripts/check_floorplan.tcl || failed=1; \
+	STAGE=final $(OPENROAD) scripts/review_checks.tcl || failed=1; \
+	$(MAKE) review-checks-bad || failed=1; \
 	exit $$failed
+
+# The review check must fail when its bounds are out of reach
+review-checks-bad:
+	@mkdir -p $(BUILD)/logs
+	@if env STAGE=final REVIEW_MIN_SLACK=20 $(OPENROAD) scripts/review_checks.tcl \
+	        > $(BUILD)/logs/review_checks_bad.log 2>&1; then \
+	    echo "review checks: passed a bad bound"; exit 1; \
+	fi; \
+	grep -q '^FAIL U0: slack' $(BUILD)/logs/review_checks_bad.log || \
+	    { echo "review checks: failed, but not on the U0 slack"; exit 1; }; \
+	echo "review checks: bad bound rejected"
 
 signoff: gds
 	@failed=0; \

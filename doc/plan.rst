@@ -510,6 +510,10 @@ Each clock has one tree from its port, built after placement.
 - ``reg_clk`` reaches the 85 flops of the register domain, south of C1.
 - The tree uses clkbuf_4, clkbuf_8 and clkbuf_16 cells, a clkbuf_16 at the
   root, and clusters of at most 30 sinks within 100 um.
+- A clkbuf_16 beside each clock pin takes the whole port net once the tree
+  is built, so that each port drives a single input. Without it the
+  builder's roots and balancing chains hung on a port net that spanned the
+  die (0.34 pF, 1.45 ns of transition through the SDC's buf_4 driver).
 - The SRAM clock pins are taken off while the tree is built and joined to
   the nearest ungated leaf net afterwards. Left on, the builder put them on
   a macro tree of their own and balanced it against the gated branches with
@@ -526,3 +530,21 @@ The skew target is 0.7 ns over every register and SRAM clock pin of each
 clock, at ss and at ff. After the tree the constraints are read again with
 propagated clocks, because the port budgets count from the tree's mean
 arrival, and setup and hold are repaired at ss and ff together.
+
+Routing and repair
+------------------
+
+Every stage repairs on wire values scaled to the extraction of a routed
+layout (0.153 fF/um and 1.57 ohm/um at ss), since the technology LEF's
+values are about half of what the kit's extraction rules give. Global
+routing runs with layer adjustments of 0.2 on met1, 0.1 on met2 and none
+above; setup and hold are repaired on global-route parasitics, long nets
+are split at 1,000 um, and antennas are repaired with diodes at a 30%
+ratio margin. Detailed routing runs in a fresh session from the global
+routes, with up to three rounds of antenna repair.
+
+One ECO round follows on the routed database: its parasitics are
+extracted with the kit's rules, slew, capacitance, setup and hold are
+repaired on them, only new and resized cells are legalized, and the nets
+whose pins changed are routed again with their antennas repaired.
+

@@ -1,5 +1,6 @@
 source flow/common.tcl
 source flow/settings_back.tcl
+source flow/calibrated_rc.tcl
 
 # BUILD FOLDER
 set build [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/flow"}]
@@ -11,7 +12,7 @@ read_views
 read_db $build/place.odb
 dont_use_cells
 read_constraints $sdc_func
-set_parasitic_layers
+set_calibrated_rc
 
 set_placement_padding -global -left $place_pad -right $place_pad
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
@@ -82,6 +83,34 @@ foreach {iterm port} $sram_clock_pins {
     $iterm connect $best
 }
 puts "SRAM clock pins: [expr {[llength $sram_clock_pins] / 2}] joined to leaf nets"
+
+# PORT BUFFERS
+# The tree builder hangs its roots and balancing chains straight on the
+# port net, which then spans the die: in the first routed layout the clk
+# port drove 0.34 pF with a 1.45 ns slew through the SDC's buf_4 driver.
+# One root buffer beside each clock pin takes the whole port net, so the
+# port sees a single input.
+set core [$block getCoreArea]
+foreach port {clk reg_clk} {
+    set bterm [$block findBTerm $port]
+    set box [$bterm getBBox]
+    set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [ord::dbu_to_microns [expr {max([$box yMin], [$core yMin]) + 2 * [[ord::get_db_tech] getDbUnitsPerMicron]}]]
+    set net [$bterm getNet]
+    insert_buffer -net [$net getName] -buffer_cell $clock_root_buffer -location [list $x $y] \
+        -buffer_name clock_port_$port
+    # The tool appends a number to the name, so the buffer is found as the
+    # port net's one load
+    set loads {}
+    foreach iterm [[$bterm getNet] getITerms] { if {[$iterm isInputSignal]} { lappend loads $iterm } }
+    if {[llength $loads] != 1} { error "$port drives [llength $loads] inputs after its port buffer, not 1" }
+    set buffer [[lindex $loads 0] getInst]
+    if {![string match clock_port_$port* [$buffer getName]]} { error "$port drives [$buffer getName], not its port buffer" }
+    foreach iterm [$buffer getITerms] {
+        if {[$iterm isInputSignal] || [$iterm isOutputSignal]} { [$iterm getNet] setSigType CLOCK }
+    }
+    puts "$port: port buffer at $x $y"
+}
 
 repair_clock_nets
 detailed_placement
@@ -220,7 +249,9 @@ puts [format "before repair: setup %.3f ns at ss, hold %.3f ns at ff" \
 
 # TIMING REPAIR
 # Both corners are loaded, so setup is repaired at ss and hold at ff in
-# the same pass.
+# the same pass. With the calibrated wires the placement's drivers break
+# the slew limit on about 600 pins, so the design is repaired first.
+repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 connect_supplies

@@ -8,11 +8,10 @@ set sram_lib $build/lib/[file tail $sram_lib]
 file mkdir $reports
 
 read_views
-read_db $build/route.odb
+read_db $build/eco.odb
 dont_use_cells
 set ::clock_tree_built 1
 read_constraints $sdc_func
-set_parasitic_layers
 
 # FILL
 filler_placement $fill_cells
@@ -30,8 +29,8 @@ write_verilog -remove_cells $removed $build/final.v
 # EXTRACTION
 # OpenRCX reads the kit's calibre-derived rule files, max at ss and min at ff
 set rules_folder $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+define_process_corner -ext_model_index 0 rules
 foreach corner {ss ff} {
-    define_process_corner -ext_model_index 0 $corner
     extract_parasitics -ext_model_file $rules_folder/$extraction_rules($corner)
     write_spef $build/final.$corner.spef
 }
@@ -45,7 +44,7 @@ report_checks -path_delay max -scenes ss -group_path_count 5 -format full_clock_
 report_checks -path_delay min -scenes ff -group_path_count 5 -format full_clock_expanded \
     -fields {slew capacitance fanout} -digits 3 > $reports/final.hold_paths.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final.electrical.rpt
-tee -quiet -file $reports/final.antennas.rpt {check_antennas -report_violating_nets}
+tee -quiet -file $reports/final.antennas.rpt {check_antennas}
 
 set cell_area 0.0
 set cells 0
@@ -60,16 +59,10 @@ foreach inst [[ord::get_db_block] getInsts] {
     set cell_area [expr {$cell_area + $area}]
 }
 set core [[ord::get_db_block] getCoreArea]
-set wire 0
-foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
-    set wire [expr {$wire + [[$net getWire] getLength]}]
-}
 set summary [open $reports/final.summary.rpt w]
 puts $summary [format "cells            %d" $cells]
 puts $summary [format "cell_area_um2    %.0f" $cell_area]
 puts $summary [format "utilization_pct  %.1f" [expr {100.0 * $used / ([$core dx] * double([$core dy]) / 1e6)}]]
-puts $summary [format "wire_length_um   %.0f" [ord::dbu_to_microns $wire]]
 puts $summary [format "setup_wns_ss_ns  %.3f" [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] max]]]
 puts $summary [format "setup_tns_ss_ns  %.3f" [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene ss] max]]]
 puts $summary [format "hold_wns_ff_ns   %.3f" [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ff] min]]]

@@ -1,18 +1,32 @@
+# PARASITICS
+# Extraction of the first routed layout with the kit's calibre rules gave
+# 0.153 fF/um and 1.57 ohm/um at ss and 0.126 fF/um and 1.15 ohm/um at ff,
+# averaged over every signal and clock net with its vias. The technology
+# LEF gives 0.076 to 0.088 fF/um, half of that, so every estimate is
+# scaled to the extraction.
+set wire_rc(ss) {resistance 1.57e-3 capacitance 1.53e-4}   ;# kohm/um, pF/um
+set wire_rc(ff) {resistance 1.15e-3 capacitance 1.26e-4}
+set layer_rc_scale(ss) {resistance 1.76 capacitance 1.87}  ;# on the LEF values, for global-route estimates
+set layer_rc_scale(ff) {resistance 1.29 capacitance 1.53}
+
 # CLOCK TREE
 set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_cluster_size 30
 set clock_cluster_diameter 100.0     ;# um
 set clock_pad_cell sky130_fd_sc_hd__clkbuf_2
-set clock_pad_delay 0.25             ;# ns at ss, at least what one clkbuf_2 adds, so padding never overshoots
+set clock_pad_delay 0.25             ;# ns at ss, rounded up from one clkbuf_2 stage so that padding stops short
 set clock_pad_rounds 2
 # The trunk rule of double width and spacing is left off. With it, global
-# routing disabled the rule net by net (GRT-0273) and still had overflow
-# after 270 iterations, and without it the same placement routed.
+# routing disabled the rule net by net (GRT-0273) and still overflowed
+# after 100 iterations, and without it the same placement routed.
 set clock_trunk_ndr 0
 set clock_skew_limit 0.7             ;# ns, at ss and ff
 
 # TIMING REPAIR
+# Hold is repaired to 0.05 ns on top of the SDC's 0.04 ns uncertainty. The
+# worst hold at ff moved by 0.055 ns from the tree to global route (+0.049
+# to -0.006 ns), about the margin.
 set hold_margin 0.05
 set hold_share_limit 8.0             ;# percent of the standard-cell area
 
@@ -23,6 +37,7 @@ set hold_share_limit 8.0             ;# percent of the standard-cell area
 # the first pass and still overflowed after 40 iterations. 0.3, 0.2, 0.05
 # and 0.05 left 6 overflows after 30. These values route with no overflow.
 set route_adjustments {met1 0.2 met2 0.1 met3 0.0 met4 0.0}
+set max_wire_length 1000.0           ;# um, for repair on global-route parasitics
 set sram_antenna_gate_area 0.06
 set antenna_diode sky130_fd_sc_hd__diode_2
 set antenna_iterations 5
@@ -30,6 +45,7 @@ set antenna_ratio_margin 30
 
 # DETAILED ROUTE
 set route_threads 8
+set antenna_route_rounds 3
 
 # FINISH
 set fill_cells {
@@ -39,3 +55,4 @@ set fill_cells {
 }
 set extraction_rules(ss) rules.openrcx.sky130A.max.calibre
 set extraction_rules(ff) rules.openrcx.sky130A.min.calibre
+

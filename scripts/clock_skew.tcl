@@ -1,5 +1,6 @@
 source flow/common.tcl
 source flow/settings_back.tcl
+source flow/calibrated_rc.tcl
 
 # BUILD FOLDER
 set build [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/flow"}]
@@ -25,7 +26,7 @@ read_views
 read_db $build/$stage.odb
 set ::clock_tree_built 1
 read_constraints $sdc_func 0
-set_parasitic_layers
+set_calibrated_rc
 set parasitics "placement estimate"
 if {[file exists $build/$stage.ss.spef] && [file exists $build/$stage.ff.spef]} {
     foreach corner {ss ff} { read_spef -corner $corner $build/$stage.$corner.spef }

@@ -2,14 +2,16 @@ include = ["signoff/fde.limits.toml", "signoff/fde_sources.toml"]
 design = "design.json"
 patience = 4
 
-# The database judged; stage = "place" or "cts" judges an earlier one while working
+# The database judged; stage = "place" or "cts" judges an earlier one while
+# working, and flow names another build folder
 [vars]
 stage = "final"
+flow = "build/flow"
 
 [files]
-synth = "build/flow/synth.v"
-odb = "build/flow/$stage.odb"
-gds = "build/flow/final.gds"
+synth = "$flow/synth.v"
+odb = "$flow/$stage.odb"
+gds = "$flow/final.gds"
 
 # MODES
 [[mode]]
@@ -24,6 +26,10 @@ sdc = ["constraints/fde_shift.sdc"]
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
+# The kit's abstract with a gate area on each input pin, written at run
+# time by flow/sram_lef.tcl (make sram-lef), so that nets into the SRAMs
+# are held to the antenna rule
+lef = "$flow/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[timing.macro_pin]]
 name = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*"]

@@ -1,0 +1,149 @@
+source flow/common.tcl
+source flow/settings_back.tcl
+source flow/calibrated_rc.tcl
+
+# BUILD FOLDER
+set build [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/flow"}]
+set reports $build/reports
+set sram_lib $build/lib/[file tail $sram_lib]
+file mkdir $reports
+
+# The ECO repairs the routed database on its own extracted parasitics:
+# placement and global-route estimates miss the detours and the antenna
+# diodes that detailed routing adds. One round: extract, repair slew,
+# capacitance, setup and hold, legalize only the new and resized cells,
+# reroute the nets whose pins changed, and repair antennas again.
+read_views
+read_db $build/route.odb
+dont_use_cells
+set ::clock_tree_built 1
+read_constraints $sdc_func
+set_placement_padding -global -left $place_pad -right $place_pad
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set block [ord::get_db_block]
+
+# EXTRACTION
+set rules_folder $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+proc extract {tag} {
+    global rules_folder extraction_rules build
+    define_process_corner -ext_model_index 0 rules
+    foreach corner {ss ff} {
+        extract_parasitics -ext_model_file $rules_folder/$extraction_rules($corner)
+        write_spef $build/$tag.$corner.spef
+    }
+    foreach corner {ss ff} { read_spef -corner $corner $build/$tag.$corner.spef }
+}
+
+proc summary {tag} {
+    sta::find_timing
+    set slews [sta::max_slew_violation_count]
+    set caps [sta::max_capacitance_violation_count]
+    return [format "%-8s setup %.3f ns (TNS %.1f) at ss, hold %.3f ns at ff, %.3f ns at ss, %d slew and %d capacitance violations" \
+        $tag \
+        [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] max]] \
+        [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene ss] max]] \
+        [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ff] min]] \
+        [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] min]] \
+        $slews $caps]
+}
+
+extract eco_in
+set before [summary before]
+puts $before
+
+# NET AND CELL SNAPSHOT
+# A net is rerouted when its set of pins changed or one of its cells moved
+# or changed master.
+proc snapshot {} {
+    set cells {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+    set nets {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set pins {}
+        foreach iterm [$net getITerms] { lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }
+        dict set nets [$net getName] [lsort $pins]
+    }
+    return [list $cells $nets]
+}
+lassign [snapshot] cells_before nets_before
+
+# REPAIR
+# The extracted parasitics time the existing nets; the calibrated wire
+# values serve the repair's estimates for nets it creates or splits.
+set_calibrated_rc
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+
+# Only new and resized cells move
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    if {[dict exists $cells_before $name] &&
+        [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+connect_supplies
+
+lassign [snapshot] cells_after nets_after
+set changed_cells 0
+dict for {name state} $cells_after {
+    if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $state} { incr changed_cells }
+}
+set touched {}
+dict for {name pins} $nets_after {
+    set moved [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins}]
+    if {!$moved} {
+        foreach pin $pins {
+            set cell [file dirname $pin]
+            if {![dict exists $cells_before $cell] || [dict get $cells_before $cell] ne [dict get $cells_after $cell]} {
+                set moved 1
+                break
+            }
+        }
+    }
+    if {$moved} {
+        set net [$block findNet $name]
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        lappend touched $name
+    }
+}
+puts "ECO: $changed_cells cells new, moved or resized; [llength $touched] nets to reroute"
+global_route -end_incremental -congestion_report_file $reports/eco.congestion.rpt
+
+# DETAILED ROUTE
+set_thread_count $route_threads
+detailed_route -output_drc $reports/eco.drc.rpt -verbose 1
+set rounds 0
+while {[check_antennas] && $rounds < $antenna_route_rounds} {
+    repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
+    connect_supplies
+    detailed_route -output_drc $reports/eco.drc.rpt -verbose 1
+    incr rounds
+}
+check_antennas -report_file $reports/eco.antennas.rpt
+set violations [detailed_route_num_drvs]
+
+# RESULT
+# The repaired layout is extracted again for the record
+write_db $build/eco.odb
+extract eco_out
+set after [summary after]
+set report [open $reports/eco.summary.rpt w]
+puts $report $before
+puts $report $after
+puts $report "cells changed    $changed_cells"
+puts $report "nets rerouted    [llength $touched]"
+puts $report "antenna rounds   $rounds"
+puts $report "router violations $violations"
+close $report
+puts [read [open $reports/eco.summary.rpt]]

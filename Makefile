@@ -89,7 +89,7 @@ route: route-global
 
 # One ECO round on the routed database's own extracted parasitics
 eco: route
-	@$(STAGE) eco $(BUILD)/eco.odb "flow/eco.tcl flow/calibrated_rc.tcl $(BACK) $(SDC) $(BUILD)/route.stamp" \
+	@$(STAGE) eco $(BUILD)/eco.odb "flow/eco.tcl flow/extract.tcl flow/calibrated_rc.tcl $(BACK) $(SDC) $(BUILD)/route.stamp" \
 	    $(OPENROAD) flow/eco.tcl
 
 finish: eco
@@ -122,6 +122,8 @@ endef
 check-floorplan-bad:
 	$(call expect_failure,bad_database,FLOORPLAN_DB=$(FLOORPLAN_BAD)/fde_bad.def,the north row is R0)
 	$(call expect_failure,bad_settings,FLOORPLAN_DB=$(FLOORPLAN_BAD)/fde_bad.def FLOORPLAN_SETTINGS=$(FLOORPLAN_BAD)/settings_met5.tcl,signal routing layers)
+	$(call expect_failure,bad_outline,FLOORPLAN_DB=$(FLOORPLAN_BAD)/fde_bad.def FLOORPLAN_STAGE=final FLOORPLAN_SETTINGS=$(FLOORPLAN_BAD)/settings_outline.tcl,outline)
+	$(call expect_failure,bad_utilization,FLOORPLAN_DB=$(FLOORPLAN_BAD)/fde_bad.def FLOORPLAN_STAGE=final FLOORPLAN_SETTINGS=$(FLOORPLAN_BAD)/settings_outline.tcl,utilization)
 
 # OWN CHECKS
 .PHONY: model-check four-state four-state-bad scan-shift scan-shift-bad
@@ -156,7 +158,7 @@ SIGNOFF_JOBS ?= 8
 signoff-function:
 	signoff run signoff/fde.toml --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(SIGNOFF_JOBS)
 
-signoff-early: global-place
+signoff-early: global-place sram-lef
 	signoff run signoff/fde.toml --early $(BUILD)/global_place.odb --out build/signoff/early -j $(SIGNOFF_JOBS)
 
 # The IR-drop feed points, generated from the power grid and committed
@@ -176,7 +178,7 @@ own-checks-final: gds
 	scripts/four_state.sh $(BUILD)/final.v build/four_state/final || failed=1; \
 	STAGE=final $(OPENROAD) scripts/clock_skew.tcl || failed=1; \
 	STAGE=final $(OPENROAD) scripts/hold_share.tcl || failed=1; \
-	FLOORPLAN_DB=$(BUILD)/final.odb $(OPENROAD) scripts/check_floorplan.tcl || failed=1; \
+	FLOORPLAN_DB=$(BUILD)/final.odb FLOORPLAN_STAGE=final $(OPENROAD) scripts/check_floorplan.tcl || failed=1; \
 	STAGE=final $(OPENROAD) scripts/review_checks.tcl || failed=1; \
 	$(MAKE) review-checks-bad || failed=1; \
 	exit $$failed

@@ -23,14 +23,11 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set block [ord::get_db_block]
 
 # EXTRACTION
-set rules_folder $::env(PDK_ROOT)/sky130A/libs.tech/openlane
-proc extract {tag} {
-    global rules_folder extraction_rules build
-    define_process_corner -ext_model_index 0 rules
-    foreach corner {ss ff} {
-        extract_parasitics -ext_model_file $rules_folder/$extraction_rules($corner)
-        write_spef $build/$tag.$corner.spef
-    }
+# In a session of its own, see flow/extract.tcl
+proc extract {database tag} {
+    global build
+    exec env EXTRACT_DB=$database EXTRACT_OUT=$build/$tag openroad -no_init -exit flow/extract.tcl \
+        > $build/logs/extract_$tag.log 2>@1
     foreach corner {ss ff} { read_spef -corner $corner $build/$tag.$corner.spef }
 }
 
@@ -47,7 +44,8 @@ proc summary {tag} {
         $slews $caps]
 }
 
-extract eco_in
+file mkdir $build/logs
+extract $build/route.odb eco_in
 set before [summary before]
 puts $before
 
@@ -136,7 +134,7 @@ set violations [detailed_route_num_drvs]
 # RESULT
 # The repaired layout is extracted again for the record
 write_db $build/eco.odb
-extract eco_out
+extract $build/eco.odb eco_out
 set after [summary after]
 set report [open $reports/eco.summary.rpt w]
 puts $report $before

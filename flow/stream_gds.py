@@ -42,15 +42,23 @@ top = layout.cell(design)
 if top is None:
     sys.exit(f"{source} has no cell {design}")
 
+placed = top.child_instances()
+
 # CELL AND SRAM GDS
 layout.read(os.path.join(cells, "gds", "sky130_fd_sc_hd.gds"))
 layout.read(os.path.join(macros, "gds", sram + ".gds"))
+# Kit cells that the design does not use are pruned. Some kit cells hold
+# others (inv_2, conb_1, nand2_2 and nor2_2 among them), so a recursive
+# delete of the unused ones also took those, and the GDS lost every
+# instance of them; pruning keeps children that the design still uses.
 for cell in list(layout.top_cells()):
     if cell.cell_index() != top.cell_index():
-        layout.delete_cell_rec(cell.cell_index())
+        layout.prune_cell(cell.cell_index(), -1)
 
 # CHECKS
 problems = []
+if top.child_instances() != placed:
+    problems.append(f"{placed - top.child_instances()} of the DEF's {placed} instances were lost in the merge")
 used = {layout.cell(index).name for index in top.called_cells()}
 empty = sorted(name for name in used if layout.cell(name).is_empty())
 if empty:

@@ -54,11 +54,15 @@ if {[dict get $macro_orient north] ne "R0" || [dict get $macro_orient south] ne 
 if {$macro_gap < 60.0} { fail "settings allow SRAM gaps of $macro_gap um, under 60 um" }
 
 # UTILIZATION
+# Standard cells with taps, and the SRAMs, over the core. Fill and decap
+# cells are not counted, so the routed database reads like the placed one.
+set final [expr {[info exists ::env(FLOORPLAN_STAGE)] && $::env(FLOORPLAN_STAGE) eq "final"}]
 set area 0.0
 set plain_flops 0
 set scan_flops 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[regexp {^sky130_fd_sc_hd__(fill|decap)_} [$master getName]]} continue
     set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
     if {[string match sky130_fd_sc_hd__df* [$master getName]]} { incr plain_flops }
     if {[string match sky130_fd_sc_hd__sdf* [$master getName]]} { incr scan_flops }
@@ -73,12 +77,21 @@ if {$core_area <= 0} {
         $utilization $utilization_target $low $high]
     if {$utilization >= $low && $utilization <= $high} {
         pass $figure
-    } elseif {$utilization_enforced} {
+    } elseif {$utilization_enforced || $final} {
         fail $figure
     } else {
         puts "NOTE $figure, reported only until the RTL is complete"
     }
 }
+
+# OUTLINE
+# The outline is about 4:1 (doc/plan.rst, Floorplan)
+if {![info exists outline_ratio_window]} { set outline_ratio_window {3.6 4.4} }
+lassign $outline_ratio_window low high
+set ratio [expr {double([$die dx]) / [$die dy]}]
+set figure [format "outline %.0f x %.0f um, ratio %.2f (window %.1f to %.1f)" \
+    [microns [$die dx]] [microns [$die dy]] $ratio $low $high]
+if {$ratio >= $low && $ratio <= $high} { pass $figure } else { fail $figure }
 
 # SRAM ROWS
 set rows [dict create north {} south {}]

@@ -87,10 +87,12 @@ route: route-global
 	@$(STAGE) route $(BUILD)/route.odb "flow/route.tcl $(BACK) $(BUILD)/route_global.stamp" \
 	    env ROUTE_STEP=detailed $(OPENROAD) flow/route.tcl
 
-# One ECO round on the routed database's own extracted parasitics
+# One ECO round on the routed database's own extracted parasitics;
+# ECO_ROUNDS=0 passes the routed database on unchanged
+ECO_ROUNDS ?= 1
 eco: route
 	@$(STAGE) eco $(BUILD)/eco.odb "flow/eco.tcl flow/extract.tcl flow/calibrated_rc.tcl $(BACK) $(SDC) $(BUILD)/route.stamp" \
-	    $(OPENROAD) flow/eco.tcl
+	    env ECO_ROUNDS=$(ECO_ROUNDS) $(OPENROAD) flow/eco.tcl
 
 finish: eco
 	@$(STAGE) finish $(BUILD)/final.odb "flow/finish.tcl $(BACK) $(SDC) $(BUILD)/eco.stamp" \

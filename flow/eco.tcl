@@ -49,6 +49,19 @@ extract $build/route.odb eco_in
 set before [summary before]
 puts $before
 
+# ECO_ROUNDS=0 passes the routed database on unchanged, with its figures
+set eco_rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 1}]
+if {$eco_rounds ni {0 1}} { error "ECO_ROUNDS is $eco_rounds, not 0 or 1" }
+if {$eco_rounds == 0} {
+    write_db $build/eco.odb
+    set report [open $reports/eco.summary.rpt w]
+    puts $report $before
+    puts $report "no ECO round (ECO_ROUNDS=0)"
+    close $report
+    puts [read [open $reports/eco.summary.rpt]]
+    exit
+}
+
 # NET AND CELL SNAPSHOT
 # A net is rerouted when its set of pins changed or one of its cells moved
 # or changed master.

@@ -16,7 +16,9 @@ set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "final"}]
 set reach [expr {[info exists ::env(REVIEW_REACH)] ? $::env(REVIEW_REACH) : $sram_driver_reach}]
 set min_slack [expr {[info exists ::env(REVIEW_MIN_SLACK)] ? $::env(REVIEW_MIN_SLACK) : 0.0}]
 set sram_lib $build/lib/[file tail $sram_lib]
-set report_path $build/reports/$stage.review.rpt
+# A run with overridden bounds reports beside the real one, not over it
+set overridden [expr {[info exists ::env(REVIEW_REACH)] || [info exists ::env(REVIEW_MIN_SLACK)]}]
+set report_path $build/reports/$stage.review[expr {$overridden ? "_bounds" : ""}].rpt
 file mkdir $build/reports
 
 set failures 0

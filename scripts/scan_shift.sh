@@ -45,7 +45,12 @@ grep '^chain' "$out/chains.log"
 [ "$listed" -eq "$present" ] || fail "the chain file lists $listed flops, the netlist holds $present scan flops"
 
 # SIMULATION
-iverilog -g2012 -o "$out/scan.vvp" -DFUNCTIONAL -DUNIT_DELAY=#0 -s fde_scan_tb \
+# The kit's models put UNIT_DELAY on their flops and latches only. With a
+# clock tree in the netlist a flop behind more buffers than its chain
+# neighbour took the neighbour's new bit in the same time step (7 of 8
+# chains failed on the first routed netlist with #0), so each flop gets a
+# 1 ns clock-to-output delay, well inside the 40 ns shift period.
+iverilog -g2012 -o "$out/scan.vvp" -DFUNCTIONAL -DUNIT_DELAY=#1 -s fde_scan_tb \
     tb/fde_scan_tb.v tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v "$netlist" \
     "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v" \
     > "$out/compile.log" 2>&1 || { tail -20 "$out/compile.log"; fail "compile, see $out/compile.log"; }

@@ -184,11 +184,20 @@ Results so far
 
 - The bench runs that cover DR1 to DR6, DR9, DR10 and DR12 to DR16 pass on
   the frozen RTL (commit dac0e71), with ``classifier_cycles`` at 4.68.
-- DR7: the floorplan check of run r03 finds every pin on its edge and in its
-  window, with the 151 south pins over 354 um.
-- DR8: the placement stage puts a buf_8 within 20 um of every SRAM address
-  and mask pin (162 drivers in r01). The sign-off electrical check on a
-  routed database has not been run yet.
-- DR11: the routed slack of the capture-to-lane paths is open until a
-  routed database exists. After the tree of r03, on placement estimates, no
-  such path is among the failing ones.
+- DR7: the floorplan check on the final database of run r05 finds every
+  pin on its edge and inside its window (``make own-checks-final``).
+- DR8: on the final database of r05, 162 of the 220 SRAM address and mask
+  pins are driven by a buf_8 and 58 are tied; the worst transition at ss on
+  the extracted wires is 0.086 ns against the 0.15 ns that the flow holds
+  them to (scripts/review_checks.tcl). Legalization in the tree and routing
+  stages moved 13 drivers beyond the 20 um placement reach, the farthest to
+  44.1 um; their transitions are inside that figure. The sign-off electrical
+  check of r05 notes that it holds the 220 pins to the SDC's limit; its raw
+  slew report at ss lists the 162 driven pins against the Liberty's 0.04 ns
+  with 0.086 ns at most. Whether its count of 4,023 slew failures at ss
+  takes any of them in was not read from its reports.
+- DR11: routed setup slack at ss in r05, from the capture flops of each bank
+  (both ports) to the next registers, the column-align values: U0 3.969 ns,
+  U3 7.004 ns, T0 4.153 ns, T3 6.700 ns (scripts/review_checks.tcl, on the
+  extracted parasitics of the flow). SRAM timing rests on the typical-only
+  view, so the figures are estimates.

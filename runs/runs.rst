@@ -7,8 +7,9 @@ slack at ff, and area is the standard-cell area without taps. SRAM timing
 rests on the macro's typical-only view, so every slack that involves an SRAM
 pin is an estimate. A dash means that the stage did not measure it.
 
-The RTL is frozen at commit dac0e71, the RTL of runs r02 to r04. Its bench,
-coverage and mutant checks pass there.
+The RTL is frozen at commit dac0e71, the RTL of runs r02 to r05. Its bench,
+coverage and mutant checks pass there, and again in the whole sign-off run
+of r05.
 
 .. list-table::
    :header-rows: 1
@@ -63,3 +64,22 @@ coverage and mutant checks pass there.
      - 0
      - 0
      - \-
+   * - r05
+     - 53c984a
+     - GDS, whole sign-off
+     - 57,478
+     - -4.428
+     - -874.8
+     - -0.573
+     - 0
+     - 0
+     - 643,946
+
+Run r05 is the first that the committed flow takes to a GDS, and the first
+whole sign-off run. Its cell count and area leave out taps, fill and the
+SRAMs and take in the tree, the repair buffers and 7,272 antenna diodes;
+its WNS, TNS and hold are the sign-off run's own
+(runs/r05_route.rst). Records: r01_place.rst, r02_place.rst, r03_tree.rst,
+r04_route.rst, r05_route.rst; the function checks at the RTL freeze are in
+function.rst, and runs/signoff.csv holds the figures of the whole sign-off
+run of r05.

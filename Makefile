@@ -42,11 +42,11 @@ pdn: floorplan
 
 global-place: pdn
 	@$(STAGE) global_place $(BUILD)/global_place.odb \
-	    "flow/global_place.tcl $(COMMON) $(SDC) $(BUILD)/pdn.stamp" \
+	    "flow/global_place.tcl flow/calibrated_rc.tcl flow/settings_back.tcl $(COMMON) $(SDC) $(BUILD)/pdn.stamp" \
 	    $(OPENROAD) flow/global_place.tcl
 
 place: global-place
-	@$(STAGE) place $(BUILD)/place.odb "flow/place.tcl flow/scan_stitch.tcl $(COMMON) $(SDC) $(BUILD)/global_place.stamp" \
+	@$(STAGE) place $(BUILD)/place.odb "flow/place.tcl flow/scan_stitch.tcl flow/calibrated_rc.tcl flow/settings_back.tcl $(COMMON) $(SDC) $(BUILD)/global_place.stamp" \
 	    $(OPENROAD) flow/place.tcl
 
 place-report: place
@@ -69,7 +69,7 @@ place-report: place
 BACK = flow/settings_back.tcl $(COMMON)
 
 cts: place
-	@$(STAGE) cts $(BUILD)/cts.odb "flow/cts.tcl $(BACK) $(SDC) $(BUILD)/place.stamp" \
+	@$(STAGE) cts $(BUILD)/cts.odb "flow/cts.tcl flow/calibrated_rc.tcl $(BACK) $(SDC) $(BUILD)/place.stamp" \
 	    $(OPENROAD) flow/cts.tcl
 
 # Global routing runs under the GUI, which alone fills the congestion map;

@@ -518,6 +518,12 @@ Each clock has one tree from its port, built after placement.
   the nearest ungated leaf net afterwards. Left on, the builder put them on
   a macro tree of their own and balanced it against the gated branches with
   long delay chains, which clocked SRAMs up to 1.4 ns after the flops.
+- Before the tree is built, each clock gate with more than 150 sinks is
+  copied, one copy for each cluster of about 150 sinks (k-means on their
+  positions), with the same clock, enable and test-enable inputs. The
+  generator's two history gates clock about 1,850 flops each over 2 mm;
+  split, they become 13 gates each, and their gated trees are no longer
+  the deepest branches that every other branch is padded to.
 - The builder balances gated branches against free ones to within about
   0.8 ns only. Each branch is therefore delayed at its input by clkbuf_2
   pad cells until its latest sink is no more than 0.25 ns before the
@@ -534,8 +540,8 @@ arrival, and setup and hold are repaired at ss and ff together.
 Routing and repair
 ------------------
 
-Every stage repairs on wire values scaled to the extraction of a routed
-layout (0.153 fF/um and 1.57 ohm/um at ss), since the technology LEF's
+Placement, the tree and routing estimate wires with values scaled to the
+extraction of a routed layout (0.153 fF/um and 1.57 ohm/um at ss), since the technology LEF's
 values are about half of what the kit's extraction rules give. Global
 routing runs with layer adjustments of 0.2 on met1, 0.1 on met2 and none
 above; setup and hold are repaired on global-route parasitics, long nets

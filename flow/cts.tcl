@@ -33,6 +33,101 @@ foreach inst [$block getInsts] {
     }
 }
 
+# CLOCK GATE SPLIT
+# The generator's two history gates each clock about 1,850 flops spread
+# over 2 mm, so their gated trees were 3.7 ns deep at ss and every other
+# branch was padded to match; after routing those long gated nets drifted
+# by over a nanosecond. Each gate with more than clock_gate_split_sinks
+# sinks is copied, one copy for each cluster of sinks, with the same clock,
+# enable and test-enable inputs, so that each gated net stays local and the
+# tree balances the copies like any other sink.
+proc split_clock_gate {gate} {
+    global block clock_gate_split_sinks
+    set output [$gate findITerm GCLK]
+    set gated [$output getNet]
+    set sinks {}
+    foreach iterm [$gated getITerms] {
+        if {[$iterm isInputSignal]} { lappend sinks $iterm }
+    }
+    set count [expr {int(ceil([llength $sinks] / double($clock_gate_split_sinks)))}]
+    if {$count < 2} { return 0 }
+    # k-means on the sink positions, seeded along x
+    set points {}
+    foreach iterm $sinks {
+        set box [[$iterm getInst] getBBox]
+        lappend points [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}] $iterm]
+    }
+    set points [lsort -real -index 0 $points]
+    set centres {}
+    for {set k 0} {$k < $count} {incr k} {
+        set point [lindex $points [expr {int(($k + 0.5) * [llength $points] / $count)}]]
+        lappend centres [lrange $point 0 1]
+    }
+    for {set round 0} {$round < 20} {incr round} {
+        set members [lrepeat $count {}]
+        foreach point $points {
+            lassign $point x y
+            set best 0
+            set best_distance Inf
+            for {set k 0} {$k < $count} {incr k} {
+                lassign [lindex $centres $k] cx cy
+                set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+                if {$distance < $best_distance} { set best $k; set best_distance $distance }
+            }
+            lset members $best [concat [lindex $members $best] [list $point]]
+        }
+        set moved 0
+        for {set k 0} {$k < $count} {incr k} {
+            set group [lindex $members $k]
+            if {![llength $group]} continue
+            set sx 0.0
+            set sy 0.0
+            foreach point $group { set sx [expr {$sx + [lindex $point 0]}]; set sy [expr {$sy + [lindex $point 1]}] }
+            set centre [list [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]]
+            if {$centre ne [lindex $centres $k]} { set moved 1 }
+            lset centres $k $centre
+        }
+        if {!$moved} break
+    }
+    # The first cluster stays on the original gate, each other one gets a copy
+    set made 0
+    for {set k 1} {$k < $count} {incr k} {
+        set group [lindex $members $k]
+        if {![llength $group]} continue
+        set name [$gate getName]_split_$k
+        set copy [odb::dbInst_create $block [$gate getMaster] $name]
+        foreach pin {CLK GATE SCE} {
+            [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+        }
+        set net [odb::dbNet_create $block [$gated getName]_split_$k]
+        $net setSigType CLOCK
+        [$copy findITerm GCLK] connect $net
+        foreach point $group {
+            set iterm [lindex $point 2]
+            $iterm disconnect
+            $iterm connect $net
+        }
+        lassign [lindex $centres $k] cx cy
+        $copy setLocation [expr {round($cx)}] [expr {round($cy)}]
+        $copy setPlacementStatus PLACED
+        incr made
+    }
+    lassign [lindex $centres 0] cx cy
+    $gate setLocation [expr {round($cx)}] [expr {round($cy)}]
+    return $made
+}
+
+set split 0
+foreach inst [$block getInsts] {
+    if {![string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]]} continue
+    set made [split_clock_gate $inst]
+    if {$made} { puts "[$inst getName]: split into [expr {$made + 1}] gates" }
+    incr split $made
+}
+connect_supplies
+detailed_placement
+puts "clock gate split: $split copies"
+
 # CLOCK TREE
 # The tree is built without the tool's own rule, and the trunk gets one
 # below, so that the rule can be dropped alone if repair trips on it.

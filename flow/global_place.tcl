@@ -4,7 +4,9 @@ read_views
 read_db $build/pdn.odb
 dont_use_cells
 read_constraints $sdc_func
-set_parasitic_layers
+source flow/settings_back.tcl
+source flow/calibrated_rc.tcl
+set_calibrated_rc
 
 # conb_1 beside some cells breaks npc.2, so every legalization keeps it a
 # site apart from its neighbours

@@ -4,7 +4,9 @@ read_views
 read_db $build/global_place.odb
 dont_use_cells
 read_constraints $sdc_func
-set_parasitic_layers
+source flow/settings_back.tcl
+source flow/calibrated_rc.tcl
+set_calibrated_rc
 
 set_placement_padding -global -left $place_pad -right $place_pad
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1

@@ -22,6 +22,7 @@ set clock_pad_rounds 2
 # after 100 iterations, and without it the same placement routed.
 set clock_trunk_ndr 0
 set clock_skew_limit 0.7             ;# ns, at ss and ff
+set clock_gate_split_sinks 150       ;# sinks for each copy of a clock gate
 
 # TIMING REPAIR
 # Hold is repaired to 0.05 ns on top of the SDC's 0.04 ns uncertainty. The

@@ -74,12 +74,28 @@ of r05.
      - 0
      - 0
      - 643,946
+   * - r06
+     - aaa3f7b
+     - detailed route
+     - 47,198 placed
+     - -4.016
+     - -859
+     - -0.506
+     - 0
+     - 0
+     - \-
 
 Run r05 is the first that the committed flow takes to a GDS, and the first
 whole sign-off run. Its cell count and area leave out taps, fill and the
 SRAMs and take in the tree, the repair buffers and 7,272 antenna diodes;
 its WNS, TNS and hold are the sign-off run's own
 (runs/r05_route.rst). Records: r01_place.rst, r02_place.rst, r03_tree.rst,
-r04_route.rst, r05_route.rst; the function checks at the RTL freeze are in
+r04_route.rst, r05_route.rst, r06_route.rst; the function checks at the RTL freeze are in
 function.rst, and runs/signoff.csv holds the figures of the whole sign-off
 run of r05.
+
+Run r06 changes the placement's wire estimates and splits the history
+clock gates; it reached a routed database, judged by the sign-off timing,
+clock, electrical and antenna checks before its ECO round
+(runs/r06_route.rst).
+

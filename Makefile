@@ -69,7 +69,7 @@ place-report: place
 BACK = flow/settings_back.tcl $(COMMON)
 
 cts: place
-	@$(STAGE) cts $(BUILD)/cts.odb "flow/cts.tcl flow/calibrated_rc.tcl $(BACK) $(SDC) $(BUILD)/place.stamp" \
+	@$(STAGE) cts $(BUILD)/cts.odb "flow/cts.tcl flow/clock_gate_split.tcl flow/calibrated_rc.tcl $(BACK) $(SDC) $(BUILD)/place.stamp" \
 	    $(OPENROAD) flow/cts.tcl
 
 # Global routing runs under the GUI, which alone fills the congestion map;
@@ -83,19 +83,18 @@ route-global: cts sram-lef
 	@$(STAGE) route_global $(BUILD)/global_route.odb "flow/route.tcl $(BACK) $(SDC) $(BUILD)/cts.stamp $(BUILD)/sram_lef.stamp" \
 	    env ROUTE_STEP=global QT_QPA_PLATFORM=offscreen openroad -gui -no_init -exit flow/route.tcl
 
-route: route-global
-	@$(STAGE) route $(BUILD)/route.odb "flow/route.tcl $(BACK) $(BUILD)/route_global.stamp" \
-	    env ROUTE_STEP=detailed $(OPENROAD) flow/route.tcl
-
-# One ECO round on the routed database's own extracted parasitics;
-# ECO_ROUNDS=0 passes the routed database on unchanged
+# Detailed routing and the ECO round run in one session, where the router
+# keeps its state (see flow/eco.tcl); ECO_ROUNDS=0 passes the routed
+# database on unchanged. Both databases are kept.
 ECO_ROUNDS ?= 1
-eco: route
-	@$(STAGE) eco $(BUILD)/eco.odb "flow/eco.tcl flow/extract.tcl flow/calibrated_rc.tcl $(BACK) $(SDC) $(BUILD)/route.stamp" \
-	    env ECO_ROUNDS=$(ECO_ROUNDS) $(OPENROAD) flow/eco.tcl
+route: route-global
+	@$(STAGE) route $(BUILD)/eco.odb "flow/route.tcl flow/eco.tcl flow/extract.tcl flow/calibrated_rc.tcl $(BACK) $(SDC) $(BUILD)/route_global.stamp" \
+	    env ROUTE_STEP=detailed ECO_ROUNDS=$(ECO_ROUNDS) $(OPENROAD) flow/route.tcl
 
-finish: eco
-	@$(STAGE) finish $(BUILD)/final.odb "flow/finish.tcl $(BACK) $(SDC) $(BUILD)/eco.stamp" \
+eco: route
+
+finish: route
+	@$(STAGE) finish $(BUILD)/final.odb "flow/finish.tcl $(BACK) $(SDC) $(BUILD)/route.stamp" \
 	    $(OPENROAD) flow/finish.tcl
 
 gds: finish

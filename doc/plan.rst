@@ -518,12 +518,18 @@ Each clock has one tree from its port, built after placement.
   the nearest ungated leaf net afterwards. Left on, the builder put them on
   a macro tree of their own and balanced it against the gated branches with
   long delay chains, which clocked SRAMs up to 1.4 ns after the flops.
-- Before the tree is built, each clock gate with more than 150 sinks is
-  copied, one copy for each cluster of about 150 sinks (k-means on their
-  positions), with the same clock, enable and test-enable inputs. The
-  generator's two history gates clock about 1,850 flops each over 2 mm;
-  split, they become 13 gates each, and their gated trees are no longer
-  the deepest branches that every other branch is padded to.
+- Before the tree is built, each clock gate is copied, one copy for each
+  cluster of its sinks (k-means on their positions), with the same clock,
+  enable and test-enable inputs, until no copy has more than 150 sinks and
+  nine tenths of each copy's sinks lie within 200 um of it, with at least
+  16 sinks a copy. The generator's two history gates clock about 1,850
+  flops each over 2 mm, and their gated trees were the deepest branches
+  that every other branch was padded to. The variance unit's 16 block
+  gates clock 136 flops each, which the placer spreads on both sides of an
+  SRAM row; unsplit, one gated net crossed the row with 0.75 pF and a
+  2.5 ns transition after routing. On the r06 placement the rule makes 173
+  copies: 39 and 12 of the history gates, 7 of each block gate and 1 to 4
+  of each lane's gate.
 - The builder balances gated branches against free ones to within about
   0.8 ns only. Each branch is therefore delayed at its input by clkbuf_2
   pad cells until its latest sink is no more than 0.25 ns before the
@@ -549,8 +555,15 @@ are split at 1,000 um, and antennas are repaired with diodes at a 30%
 ratio margin. Detailed routing runs in a fresh session from the global
 routes, with up to three rounds of antenna repair.
 
-One ECO round follows on the routed database: its parasitics are
-extracted with the kit's rules, slew, capacitance, setup and hold are
-repaired on them, only new and resized cells are legalized, and the nets
-whose pins changed are routed again with their antennas repaired.
+One ECO round follows on the routed database, in the same session as the
+detailed route, because the router reroutes only the changed nets in the
+session that routed the design and starts again from every net in a new
+one: its parasitics are extracted with the kit's rules (in a session of
+its own), slew, capacitance, setup and hold are repaired on them, only new
+and resized cells are legalized, and the nets whose pins changed are routed
+again with their antennas repaired.
+
+Fill follows, with decap and fill cells. A decap cell that abuts an and2_0
+breaks the kit's npc.2 rule, so each such decap cell is replaced by plain
+fill cells of the same width.
 

@@ -1,25 +1,21 @@
-source flow/common.tcl
-source flow/settings_back.tcl
-source flow/calibrated_rc.tcl
-
-# BUILD FOLDER
-set build [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/flow"}]
-set reports $build/reports
-set sram_lib $build/lib/[file tail $sram_lib]
-file mkdir $reports
-
+# ECO round, sourced by flow/route.tcl in its detailed-route session with
+# the routed design loaded and route.odb written.
+#
+# The router works incrementally only in the session that routed the
+# design: in a session of its own, the first ECO's detailed route began
+# again from every net (87,008 violations after its first pass, against
+# 73,335 for the first route of run r06, and over an hour), while the
+# antenna rounds in the routing session start from their few changed nets
+# (11,320 after the first pass, two minutes).
+#
 # The ECO repairs the routed database on its own extracted parasitics:
 # placement and global-route estimates miss the detours and the antenna
 # diodes that detailed routing adds. One round: extract, repair slew,
 # capacitance, setup and hold, legalize only the new and resized cells,
 # reroute the nets whose pins changed, and repair antennas again.
-read_views
-read_db $build/route.odb
 dont_use_cells
 set ::clock_tree_built 1
 read_constraints $sdc_func
-set_placement_padding -global -left $place_pad -right $place_pad
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set block [ord::get_db_block]
 
 # EXTRACTION
@@ -59,7 +55,7 @@ if {$eco_rounds == 0} {
     puts $report "no ECO round (ECO_ROUNDS=0)"
     close $report
     puts [read [open $reports/eco.summary.rpt]]
-    exit
+    return
 }
 
 # NET AND CELL SNAPSHOT
@@ -132,11 +128,19 @@ puts "ECO: $changed_cells cells new, moved or resized; [llength $touched] nets t
 global_route -end_incremental -congestion_report_file $reports/eco.congestion.rpt
 
 # DETAILED ROUTE
-set_thread_count $route_threads
 detailed_route -output_drc $reports/eco.drc.rpt -verbose 1
+# Antenna repair stopped with EST-0104 in a session with estimated
+# parasitics (run r03); this one holds extracted ones. Should it stop, the
+# round ends there and the summary says so, and the antenna check lists
+# what is left.
 set rounds 0
+set antenna_error ""
 while {[check_antennas] && $rounds < $antenna_route_rounds} {
-    repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
+    if {[catch {repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin} message]} {
+        set antenna_error $message
+        puts "ECO antenna repair stopped: $message"
+        break
+    }
     connect_supplies
     detailed_route -output_drc $reports/eco.drc.rpt -verbose 1
     incr rounds
@@ -155,6 +159,7 @@ puts $report $after
 puts $report "cells changed    $changed_cells"
 puts $report "nets rerouted    [llength $touched]"
 puts $report "antenna rounds   $rounds"
+if {$antenna_error ne ""} { puts $report "antenna repair stopped: $antenna_error" }
 puts $report "router violations $violations"
 close $report
 puts [read [open $reports/eco.summary.rpt]]

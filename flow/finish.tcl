@@ -15,6 +15,67 @@ read_constraints $sdc_func
 
 # FILL
 filler_placement $fill_cells
+
+# NPC SPACING
+# An and2_0 that abuts a decap cell breaks npc.2 (three places in run r05).
+# Each decap cell beside such a cell is taken out and its gap filled again
+# with plain fill cells, which carry no npc layer.
+set npc_masters {sky130_fd_sc_hd__and2_0}
+set plain_fill {}
+set decaps {}
+foreach master $fill_cells {
+    if {[string match *__decap_* $master]} { lappend decaps $master } else { lappend plain_fill $master }
+}
+set block [ord::get_db_block]
+set edges {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $decaps} continue
+    set box [$inst getBBox]
+    dict lappend edges [list [$box yMin] [$box xMin]] $inst
+    dict lappend edges [list [$box yMin] [$box xMax]] $inst
+}
+set swapped {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $npc_masters} continue
+    set box [$inst getBBox]
+    foreach x [list [$box xMin] [$box xMax]] {
+        set key [list [$box yMin] $x]
+        if {![dict exists $edges $key]} continue
+        foreach decap [dict get $edges $key] {
+            if {$decap ni $swapped} { lappend swapped $decap }
+        }
+    }
+}
+# filler_placement does not see fill that is already placed, so the gap
+# is filled by hand, widest plain fill first
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set plain_widths {}
+foreach master $plain_fill {
+    set width [expr {[[[ord::get_db] findMaster $master] getWidth] / $site_width}]
+    lappend plain_widths [list $width $master]
+}
+set plain_widths [lsort -integer -decreasing -index 0 $plain_widths]
+set added 0
+foreach decap $swapped {
+    lassign [$decap getLocation] x y
+    set orient [$decap getOrient]
+    set sites [expr {[[$decap getMaster] getWidth] / $site_width}]
+    set name [$decap getName]
+    odb::dbInst_destroy $decap
+    foreach pair $plain_widths {
+        lassign $pair width master
+        while {$sites >= $width} {
+            set fill [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${name}_npc_$added]
+            $fill setOrient $orient
+            $fill setLocation $x $y
+            $fill setPlacementStatus PLACED
+            set x [expr {$x + $width * $site_width}]
+            set sites [expr {$sites - $width}]
+            incr added
+        }
+    }
+}
+puts "npc spacing: [llength $swapped] decap cells beside [join $npc_masters {, }] replaced by fill"
 connect_supplies
 tee -file $reports/final.check_placement.rpt -variable log {check_placement -verbose}
 

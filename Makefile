@@ -83,18 +83,19 @@ route-global: cts sram-lef
 	@$(STAGE) route_global $(BUILD)/global_route.odb "flow/route.tcl $(BACK) $(SDC) $(BUILD)/cts.stamp $(BUILD)/sram_lef.stamp" \
 	    env ROUTE_STEP=global QT_QPA_PLATFORM=offscreen openroad -gui -no_init -exit flow/route.tcl
 
-# Detailed routing and the ECO round run in one session, where the router
-# keeps its state (see flow/eco.tcl); ECO_ROUNDS=0 passes the routed
-# database on unchanged. Both databases are kept.
-ECO_ROUNDS ?= 1
 route: route-global
-	@$(STAGE) route $(BUILD)/eco.odb "flow/route.tcl flow/eco.tcl flow/extract.tcl flow/calibrated_rc.tcl $(BACK) $(SDC) $(BUILD)/route_global.stamp" \
-	    env ROUTE_STEP=detailed ECO_ROUNDS=$(ECO_ROUNDS) $(OPENROAD) flow/route.tcl
+	@$(STAGE) route $(BUILD)/route.odb "flow/route.tcl $(BACK) $(BUILD)/route_global.stamp" \
+	    env ROUTE_STEP=detailed $(OPENROAD) flow/route.tcl
 
+# One ECO round on the routed database's own extracted parasitics;
+# ECO_ROUNDS=0 passes the routed database on unchanged
+ECO_ROUNDS ?= 1
 eco: route
+	@$(STAGE) eco $(BUILD)/eco.odb "flow/eco.tcl flow/extract.tcl flow/calibrated_rc.tcl $(BACK) $(SDC) $(BUILD)/route.stamp" \
+	    env ECO_ROUNDS=$(ECO_ROUNDS) $(OPENROAD) flow/eco.tcl
 
-finish: route
-	@$(STAGE) finish $(BUILD)/final.odb "flow/finish.tcl $(BACK) $(SDC) $(BUILD)/route.stamp" \
+finish: eco
+	@$(STAGE) finish $(BUILD)/final.odb "flow/finish.tcl $(BACK) $(SDC) $(BUILD)/eco.stamp" \
 	    $(OPENROAD) flow/finish.tcl
 
 gds: finish

@@ -555,13 +555,13 @@ are split at 1,000 um, and antennas are repaired with diodes at a 30%
 ratio margin. Detailed routing runs in a fresh session from the global
 routes, with up to three rounds of antenna repair.
 
-One ECO round follows on the routed database, in the same session as the
-detailed route, because the router reroutes only the changed nets in the
-session that routed the design and starts again from every net in a new
-one: its parasitics are extracted with the kit's rules (in a session of
-its own), slew, capacitance, setup and hold are repaired on them, only new
-and resized cells are legalized, and the nets whose pins changed are routed
-again with their antennas repaired.
+One ECO round follows on the routed database: its parasitics are
+extracted with the kit's rules, slew, capacitance, setup and hold are
+repaired on them, only new and resized cells are legalized, the nets whose
+set of pins changed lose their wires and are routed again, and antennas are
+repaired. The nets of a resized cell keep their wires, which the router
+mends at the new pins; taking those off as well made the router's first
+pass as slow as a first route.
 
 Fill follows, with decap and fill cells. A decap cell that abuts an and2_0
 breaks the kit's npc.2 rule, so each such decap cell is replaced by plain

@@ -1,21 +1,35 @@
-# ECO round, sourced by flow/route.tcl in its detailed-route session with
-# the routed design loaded and route.odb written.
-#
-# The router works incrementally only in the session that routed the
-# design: in a session of its own, the first ECO's detailed route began
-# again from every net (87,008 violations after its first pass, against
-# 73,335 for the first route of run r06, and over an hour), while the
-# antenna rounds in the routing session start from their few changed nets
-# (11,320 after the first pass, two minutes).
-#
+source flow/common.tcl
+source flow/settings_back.tcl
+source flow/calibrated_rc.tcl
+
+# BUILD FOLDER
+set build [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/flow"}]
+set reports $build/reports
+set sram_lib $build/lib/[file tail $sram_lib]
+file mkdir $reports
+
 # The ECO repairs the routed database on its own extracted parasitics:
 # placement and global-route estimates miss the detours and the antenna
 # diodes that detailed routing adds. One round: extract, repair slew,
 # capacitance, setup and hold, legalize only the new and resized cells,
 # reroute the nets whose pins changed, and repair antennas again.
+#
+# The router keeps the wires it finds and reroutes only what is broken,
+# also in a session of its own: on run r07's routed database, a detailed
+# route with no change found no violation in its first pass (one minute
+# on 4 threads). Wires are taken off only the nets whose set of pins
+# changed (1,110 nets in r07's round). Taking them off every net of a
+# moved or resized cell as well (1,596 nets) left 12,131 violations at 30%
+# of the first pass, against 2,852, and a first pass as slow as a first
+# route; the nets of a resized cell keep their wires, which the router
+# mends at the new pins as it does after antenna diodes.
+read_views
+read_db $build/route.odb
 dont_use_cells
 set ::clock_tree_built 1
 read_constraints $sdc_func
+set_placement_padding -global -left $place_pad -right $place_pad
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set block [ord::get_db_block]
 
 # EXTRACTION
@@ -55,7 +69,7 @@ if {$eco_rounds == 0} {
     puts $report "no ECO round (ECO_ROUNDS=0)"
     close $report
     puts [read [open $reports/eco.summary.rpt]]
-    return
+    exit
 }
 
 # NET AND CELL SNAPSHOT
@@ -107,8 +121,10 @@ dict for {name state} $cells_after {
     if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $state} { incr changed_cells }
 }
 set touched {}
+set rewired {}
 dict for {name pins} $nets_after {
-    set moved [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins}]
+    set changed [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins}]
+    set moved $changed
     if {!$moved} {
         foreach pin $pins {
             set cell [file dirname $pin]
@@ -118,16 +134,18 @@ dict for {name pins} $nets_after {
             }
         }
     }
-    if {$moved} {
+    if {$moved} { lappend touched $name }
+    if {$changed} {
         set net [$block findNet $name]
         if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-        lappend touched $name
+        lappend rewired $name
     }
 }
-puts "ECO: $changed_cells cells new, moved or resized; [llength $touched] nets to reroute"
+puts "ECO: $changed_cells cells new, moved or resized; [llength $touched] nets touched, [llength $rewired] of them with new pins and their wires taken off"
 global_route -end_incremental -congestion_report_file $reports/eco.congestion.rpt
 
 # DETAILED ROUTE
+set_thread_count $route_threads
 detailed_route -output_drc $reports/eco.drc.rpt -verbose 1
 # Antenna repair stopped with EST-0104 in a session with estimated
 # parasitics (run r03); this one holds extracted ones. Should it stop, the
@@ -157,7 +175,8 @@ set report [open $reports/eco.summary.rpt w]
 puts $report $before
 puts $report $after
 puts $report "cells changed    $changed_cells"
-puts $report "nets rerouted    [llength $touched]"
+puts $report "nets touched     [llength $touched]"
+puts $report "nets rewired     [llength $rewired]"
 puts $report "antenna rounds   $rounds"
 if {$antenna_error ne ""} { puts $report "antenna repair stopped: $antenna_error" }
 puts $report "router violations $violations"

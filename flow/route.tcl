@@ -8,8 +8,7 @@ set reports $build/reports
 set sram_lib $build/lib/[file tail $sram_lib]
 file mkdir $reports
 
-# The stage runs in two sessions, ROUTE_STEP=global and then detailed;
-# the detailed session ends with the ECO round of flow/eco.tcl.
+# The stage runs in two sessions, ROUTE_STEP=global and then detailed.
 # Antenna repair stopped with EST-0104 in a session that had estimated
 # parasitics, so the detailed step estimates none. ROUTE_STEP=antennas
 # takes route.odb through more antenna rounds.
@@ -130,7 +129,3 @@ set violations [detailed_route_num_drvs]
 puts "detailed route: $violations violations after $rounds antenna rounds"
 
 write_db $build/route.odb
-
-# ECO ROUND
-# In this session, where the router keeps its state (see flow/eco.tcl)
-if {$step eq "detailed"} { source flow/eco.tcl }

@@ -51,9 +51,15 @@ puts "clock gate split: $split copies"
 # CLOCK TREE
 # The tree is built without the tool's own rule, and the trunk gets one
 # below, so that the rule can be dropped alone if repair trips on it.
+# Without a buffer distance the builder left tree wires of millimetres
+# unbuffered: in run r07's routed layout clkbuf_4_8_0_clk_regs drove
+# 714 fF, and the wire to one of its leaf buffers took 2.0 ns at ss. At the
+# calibrated 1.57 ohm/um and 0.153 fF/um, 400 um of wire takes about 20 ps.
+set clock_buffer_distance 400.0      ;# um
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
-    -sink_clustering_max_diameter $clock_cluster_diameter -apply_ndr none
+    -sink_clustering_max_diameter $clock_cluster_diameter -apply_ndr none \
+    -distance_between_buffers $clock_buffer_distance
 
 # Leaf nets reached from the port through clock buffers alone
 set leaves {}

@@ -84,18 +84,34 @@ of r05.
      - 0
      - 0
      - \-
+   * - r07
+     - e27d619
+     - GDS, whole sign-off
+     - 59,859
+     - -0.635
+     - -5.279
+     - +0.031
+     - 0
+     - 0
+     - 663,594
 
 Run r05 is the first that the committed flow takes to a GDS, and the first
 whole sign-off run. Its cell count and area leave out taps, fill and the
 SRAMs and take in the tree, the repair buffers and 7,272 antenna diodes;
 its WNS, TNS and hold are the sign-off run's own
 (runs/r05_route.rst). Records: r01_place.rst, r02_place.rst, r03_tree.rst,
-r04_route.rst, r05_route.rst, r06_route.rst; the function checks at the RTL freeze are in
-function.rst, and runs/signoff.csv holds the figures of the whole sign-off
-run of r05.
+r04_route.rst, r05_route.rst, r06_route.rst, r07_route.rst; the function
+checks at the RTL freeze are in function.rst, and runs/signoff.csv holds
+the figures of the latest whole sign-off run, r07's.
 
 Run r06 changes the placement's wire estimates and splits the history
 clock gates; it reached a routed database, judged by the sign-off timing,
 clock, electrical and antenna checks before its ECO round
 (runs/r06_route.rst).
 
+Run r07 splits clock gates by the span of their sinks and completes the
+first ECO round, once its wires came off only the nets whose pins changed;
+its whole sign-off run leaves setup at ss (-0.635 ns), port-register skew,
+clock-pin slew and slew and capacitance open, with DRC, LVS, antennas and
+hold clean. Its hold figure is the sign-off run's worst hold over every
+corner (runs/r07_route.rst).

@@ -178,6 +178,7 @@ own-checks-final: gds
 	@failed=0; \
 	scripts/scan_shift.sh $(BUILD)/final.v $(BUILD)/scan_chains.txt build/scan_shift_final || failed=1; \
 	scripts/four_state.sh $(BUILD)/final.v build/four_state/final || failed=1; \
+	$(MAKE) bounds-bad || failed=1; \
 	STAGE=final $(OPENROAD) scripts/clock_skew.tcl || failed=1; \
 	STAGE=final $(OPENROAD) scripts/hold_share.tcl || failed=1; \
 	FLOORPLAN_DB=$(BUILD)/final.odb FLOORPLAN_STAGE=final $(OPENROAD) scripts/check_floorplan.tcl || failed=1; \
@@ -185,16 +186,28 @@ own-checks-final: gds
 	$(MAKE) review-checks-bad || failed=1; \
 	exit $$failed
 
+# A bad bound passes only if the check fails on it for the expected reason
+define expect_bound_failure
+	@mkdir -p $(BUILD)/logs
+	@if env $(2) $(OPENROAD) $(3) > $(BUILD)/logs/$(1).log 2>&1; then \
+	    echo "$(1): passed a bad bound"; exit 1; \
+	fi; \
+	grep -q '$(4)' $(BUILD)/logs/$(1).log || \
+	    { echo "$(1): failed, but not on '$(4)'"; exit 1; }; \
+	echo "$(1): bad bound rejected"
+endef
+
+# The skew and hold-share checks must fail on a bound that the final
+# database cannot meet; they run before the real checks, which write the
+# same reports again
+.PHONY: bounds-bad
+bounds-bad:
+	$(call expect_bound_failure,clock_skew_bad,STAGE=final CLOCK_SKEW_LIMIT=0.001,scripts/clock_skew.tcl,^FAIL clk at ss: skew)
+	$(call expect_bound_failure,hold_share_bad,STAGE=final HOLD_SHARE_LIMIT=0.01,scripts/hold_share.tcl,^FAIL hold repair cells take)
+
 # The review check must fail when its bounds are out of reach
 review-checks-bad:
-	@mkdir -p $(BUILD)/logs
-	@if env STAGE=final REVIEW_MIN_SLACK=20 $(OPENROAD) scripts/review_checks.tcl \
-	        > $(BUILD)/logs/review_checks_bad.log 2>&1; then \
-	    echo "review checks: passed a bad bound"; exit 1; \
-	fi; \
-	grep -q '^FAIL U0: slack' $(BUILD)/logs/review_checks_bad.log || \
-	    { echo "review checks: failed, but not on the U0 slack"; exit 1; }; \
-	echo "review checks: bad bound rejected"
+	$(call expect_bound_failure,review_checks_bad,STAGE=final REVIEW_MIN_SLACK=20,scripts/review_checks.tcl,^FAIL U0: slack)
 
 signoff: gds
 	@failed=0; \

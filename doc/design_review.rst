@@ -184,22 +184,23 @@ Results so far
 
 - The bench runs that cover DR1 to DR6, DR9, DR10 and DR12 to DR16 pass on
   the frozen RTL (commit dac0e71), with ``classifier_cycles`` at 4.68.
-- DR7: the floorplan check on the final database of run r07 finds every
+- DR7: the floorplan check on the final database of run r08 finds every
   pin on its edge and inside its window (the commands of
-  ``make own-checks-final``; r05 passed it as well).
-- DR8: on the final database of r07, 162 of the 220 SRAM address and mask
+  ``make own-checks-final``; r05 and r07 passed it as well).
+- DR8: on the final database of r08, 162 of the 220 SRAM address and mask
   pins are driven by a buf_8 and 58 are tied; the worst transition at ss on
-  the extracted wires is 0.077 ns at ``u_band.u_upright_1.u_macro/addr0[0]``
+  the extracted wires is 0.111 ns at ``u_band.u_tilted_0.u_macro/addr0[1]``
   against the 0.15 ns that the flow holds them to
   (scripts/review_checks.tcl). Legalization in the tree, routing and ECO
-  stages moved 15 drivers beyond the 20 um placement reach, the farthest to
-  36.0 um; their transitions are inside that figure (r05: 13 drivers,
-  44.1 um, 0.086 ns). The sign-off electrical check notes that it holds
-  the 220 pins to the SDC's limit. Whether any of its 190 slew failures at
-  ss is one of these pins was not read from its reports.
-- DR11: routed setup slack at ss in r07, from the capture flops of each bank
-  (both ports) to the next registers: U0 2.792 ns (to ``scan_out[1]``),
-  U3 7.520 ns, T0 3.611 ns, T3 7.500 ns (scripts/review_checks.tcl, on the
-  extracted parasitics of the flow; r05: 3.969, 7.004, 4.153 and 6.700 ns).
-  SRAM timing rests on the typical-only view, so the figures are
-  estimates.
+  stages moved 12 drivers beyond the 20 um placement reach, the farthest to
+  36.0 um; their transitions are inside that figure (r07: 15 drivers,
+  36.0 um, 0.077 ns; r05: 13, 44.1 um, 0.086 ns). The sign-off electrical
+  check notes that it holds the 220 pins to the SDC's limit. Whether any
+  of its 89 slew failures at ss is one of these pins was not read from its
+  reports.
+- DR11: routed setup slack at ss in r08, from the capture flops of each bank
+  (both ports) to the next registers: U0 3.024 ns (to ``scan_out[1]``),
+  U3 7.329 ns, T0 3.645 ns, T3 7.274 ns (scripts/review_checks.tcl, on the
+  extracted parasitics of the flow; r07: 2.792, 7.520, 3.611 and 7.500 ns;
+  r05: 3.969, 7.004, 4.153 and 6.700 ns). SRAM timing rests on the
+  typical-only view, so the figures are estimates.

@@ -94,15 +94,26 @@ of r05.
      - 0
      - 0
      - 663,594
+   * - r08
+     - b81c63b
+     - GDS, whole sign-off
+     - 59,428
+     - -0.240
+     - -1.064
+     - +0.041
+     - 0
+     - 0
+     - 659,908
 
 Run r05 is the first that the committed flow takes to a GDS, and the first
 whole sign-off run. Its cell count and area leave out taps, fill and the
 SRAMs and take in the tree, the repair buffers and 7,272 antenna diodes;
 its WNS, TNS and hold are the sign-off run's own
 (runs/r05_route.rst). Records: r01_place.rst, r02_place.rst, r03_tree.rst,
-r04_route.rst, r05_route.rst, r06_route.rst, r07_route.rst; the function
-checks at the RTL freeze are in function.rst, and runs/signoff.csv holds
-the figures of the latest whole sign-off run, r07's.
+r04_route.rst, r05_route.rst, r06_route.rst, r07_route.rst,
+r08_route.rst; the function checks at the RTL freeze are in function.rst,
+and runs/signoff.csv holds the figures of the latest whole sign-off run,
+r08's.
 
 Run r06 changes the placement's wire estimates and splits the history
 clock gates; it reached a routed database, judged by the sign-off timing,
@@ -115,3 +126,8 @@ its whole sign-off run leaves setup at ss (-0.635 ns), port-register skew,
 clock-pin slew and slew and capacitance open, with DRC, LVS, antennas and
 hold clean. Its hold figure is the sign-off run's worst hold over every
 corner (runs/r07_route.rst).
+
+Run r08 buffers the tree's wires every 400 um. Against r07 it takes the
+port registers from 1.96 to 0.64 ns off the mean clock arrival at ss and
+setup at ss from -0.635 to -0.240 ns; clock-pin slew, slew and
+capacitance stay open (runs/r08_route.rst).

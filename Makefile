@@ -64,7 +64,7 @@ place-report: place
 	@cat $(BUILD)/reports/place.summary.rpt
 
 # CLOCK TREE, ROUTING AND FINISHING
-.PHONY: cts sram-lef route-global route eco finish gds
+.PHONY: cts sram-lef route-global route repair finish gds
 
 BACK = flow/settings_back.tcl $(COMMON)
 
@@ -87,15 +87,15 @@ route: route-global
 	@$(STAGE) route $(BUILD)/route.odb "flow/route.tcl $(BACK) $(BUILD)/route_global.stamp" \
 	    env ROUTE_STEP=detailed $(OPENROAD) flow/route.tcl
 
-# One ECO round on the routed database's own extracted parasitics;
-# ECO_ROUNDS=0 passes the routed database on unchanged
-ECO_ROUNDS ?= 1
-eco: route
-	@$(STAGE) eco $(BUILD)/eco.odb "flow/eco.tcl flow/extract.tcl flow/calibrated_rc.tcl $(BACK) $(SDC) $(BUILD)/route.stamp" \
-	    env ECO_ROUNDS=$(ECO_ROUNDS) $(OPENROAD) flow/eco.tcl
+# One repair round on the routed database's own extracted parasitics;
+# REPAIR_ROUNDS=0 passes the routed database on unchanged
+REPAIR_ROUNDS ?= 1
+repair: route
+	@$(STAGE) repair $(BUILD)/repair.odb "flow/repair.tcl flow/extract.tcl flow/calibrated_rc.tcl $(BACK) $(SDC) $(BUILD)/route.stamp" \
+	    env REPAIR_ROUNDS=$(REPAIR_ROUNDS) $(OPENROAD) flow/repair.tcl
 
-finish: eco
-	@$(STAGE) finish $(BUILD)/final.odb "flow/finish.tcl $(BACK) $(SDC) $(BUILD)/eco.stamp" \
+finish: repair
+	@$(STAGE) finish $(BUILD)/final.odb "flow/finish.tcl $(BACK) $(SDC) $(BUILD)/repair.stamp" \
 	    $(OPENROAD) flow/finish.tcl
 
 gds: finish

@@ -8,7 +8,8 @@ set reports $build/reports
 set sram_lib $build/lib/[file tail $sram_lib]
 file mkdir $reports
 
-# The ECO repairs the routed database on its own extracted parasitics:
+# The repair round works on the routed database with its own extracted
+# parasitics, because
 # placement and global-route estimates miss the detours and the antenna
 # diodes that detailed routing adds. One round: extract, repair slew,
 # capacitance, setup and hold, legalize only the new and resized cells,
@@ -55,20 +56,20 @@ proc summary {tag} {
 }
 
 file mkdir $build/logs
-extract $build/route.odb eco_in
+extract $build/route.odb repair_in
 set before [summary before]
 puts $before
 
-# ECO_ROUNDS=0 passes the routed database on unchanged, with its figures
-set eco_rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 1}]
-if {$eco_rounds ni {0 1}} { error "ECO_ROUNDS is $eco_rounds, not 0 or 1" }
-if {$eco_rounds == 0} {
-    write_db $build/eco.odb
-    set report [open $reports/eco.summary.rpt w]
+# REPAIR_ROUNDS=0 passes the routed database on unchanged, with its figures
+set repair_rounds [expr {[info exists ::env(REPAIR_ROUNDS)] ? $::env(REPAIR_ROUNDS) : 1}]
+if {$repair_rounds ni {0 1}} { error "REPAIR_ROUNDS is $repair_rounds, not 0 or 1" }
+if {$repair_rounds == 0} {
+    write_db $build/repair.odb
+    set report [open $reports/repair.summary.rpt w]
     puts $report $before
-    puts $report "no ECO round (ECO_ROUNDS=0)"
+    puts $report "no repair round (REPAIR_ROUNDS=0)"
     close $report
-    puts [read [open $reports/eco.summary.rpt]]
+    puts [read [open $reports/repair.summary.rpt]]
     exit
 }
 
@@ -141,12 +142,12 @@ dict for {name pins} $nets_after {
         lappend rewired $name
     }
 }
-puts "ECO: $changed_cells cells new, moved or resized; [llength $touched] nets touched, [llength $rewired] of them with new pins and their wires taken off"
-global_route -end_incremental -congestion_report_file $reports/eco.congestion.rpt
+puts "repair: $changed_cells cells new, moved or resized; [llength $touched] nets touched, [llength $rewired] of them with new pins and their wires taken off"
+global_route -end_incremental -congestion_report_file $reports/repair.congestion.rpt
 
 # DETAILED ROUTE
 set_thread_count $route_threads
-detailed_route -output_drc $reports/eco.drc.rpt -verbose 1
+detailed_route -output_drc $reports/repair.drc.rpt -verbose 1
 # Antenna repair stopped with EST-0104 in a session with estimated
 # parasitics (run r03); this one holds extracted ones. Should it stop, the
 # round ends there and the summary says so, and the antenna check lists
@@ -156,22 +157,22 @@ set antenna_error ""
 while {[check_antennas] && $rounds < $antenna_route_rounds} {
     if {[catch {repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin} message]} {
         set antenna_error $message
-        puts "ECO antenna repair stopped: $message"
+        puts "repair round: antenna repair stopped: $message"
         break
     }
     connect_supplies
-    detailed_route -output_drc $reports/eco.drc.rpt -verbose 1
+    detailed_route -output_drc $reports/repair.drc.rpt -verbose 1
     incr rounds
 }
-check_antennas -report_file $reports/eco.antennas.rpt
+check_antennas -report_file $reports/repair.antennas.rpt
 set violations [detailed_route_num_drvs]
 
 # RESULT
 # The repaired layout is extracted again for the record
-write_db $build/eco.odb
-extract $build/eco.odb eco_out
+write_db $build/repair.odb
+extract $build/repair.odb repair_out
 set after [summary after]
-set report [open $reports/eco.summary.rpt w]
+set report [open $reports/repair.summary.rpt w]
 puts $report $before
 puts $report $after
 puts $report "cells changed    $changed_cells"
@@ -181,4 +182,4 @@ puts $report "antenna rounds   $rounds"
 if {$antenna_error ne ""} { puts $report "antenna repair stopped: $antenna_error" }
 puts $report "router violations $violations"
 close $report
-puts [read [open $reports/eco.summary.rpt]]
+puts [read [open $reports/repair.summary.rpt]]

@@ -16,7 +16,11 @@ set sdc_shift constraints/fde_shift.sdc
 # SYNTHESIS
 set rtl_list rtl/files.f
 set lanes 4
-set abc_delay_ps 12000
+# ABC maps for area once a path meets its delay target. With the full period
+# as the target, the lanes' feature sum came out at 10.3 ns before any wire;
+# at 8 ns it is 8.7 ns, for 5% more lane area. Below 8 ns ABC finds nothing
+# faster.
+set abc_delay_ps 8000
 set adder_map +/choices/kogge-stone.v  ;# parallel-prefix carries, shipped with Yosys
 set booth 1                          ;# Booth-encoded multipliers
 set abc_driver sky130_fd_sc_hd__buf_1

@@ -30,7 +30,18 @@ hierarchy -check -top $design -chparam LANES $lanes
 set coarse_options {}
 if {$booth} { lappend coarse_options -booth }
 synth -top $design -flatten {*}$coarse_options -run :fine
-synth -top $design -flatten -noabc -extra-map $adder_map -run fine:check
+
+# FINE
+# The fine step of synth runs opt -full, whose opt_share turns two adders
+# in front of a mux into one adder behind it. In each lane that put the
+# 21-bit score add after the 34-bit compare, 10.7 ns of logic at ss in run
+# r08, so the step is written out here without opt_share.
+opt -fast -full
+memory_map
+opt -mux_undef -mux_bool -undriven -fine
+techmap -map +/techmap.v -map $adder_map
+opt -fast
+synth -top $design -flatten -noabc -run check:
 
 # REGISTER NAMES
 # Each flop is named after the register bit that it holds, so that the

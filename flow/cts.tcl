@@ -87,23 +87,67 @@ foreach {iterm port} $sram_clock_pins {
     }
     dict set leaves $port $found
 }
-foreach {iterm port} $sram_clock_pins {
-    set box [$iterm getBBox]
-    set best ""
-    foreach net [dict get $leaves $port] {
+# Each SRAM clock pin joins the leaf net that clocks the capture flops of
+# its own port, or else the nearest ungated leaf net. In run r08 the nearest
+# leaf drivers stood 300 to 700 um from the port-1 clock pins, and the
+# stretched leaf nets gave their flops up to 0.53 ns of clock slew at ss.
+# A pin farther than a cluster diameter from its leaf driver therefore gets
+# a clock buffer of its own beside that driver, which keeps the leaf net
+# compact and drives the long wire alone.
+proc leaf_of_port {inst pin leaves} {
+    set port [expr {$pin eq "clk0" ? "dout0" : "dout1"}]
+    foreach iterm [$inst getITerms] {
+        if {![string match "$port\\\[*" [[$iterm getMTerm] getName]]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
         foreach load [$net getITerms] {
-            if {[$load isOutputSignal]} { set driver [[$load getInst] getBBox] }
-        }
-        set distance [expr {abs([$driver xMin] - [$box xMin]) + abs([$driver yMin] - [$box yMin])}]
-        if {$best eq "" || $distance < $best_distance} {
-            set best $net
-            set best_distance $distance
+            if {![$load isInputSignal]} continue
+            set clock [[$load getInst] findITerm CLK]
+            if {$clock eq "NULL"} continue
+            set leaf [$clock getNet]
+            if {$leaf ne "NULL" && $leaf in $leaves} { return $leaf }
         }
     }
-    if {$best eq ""} { error "no ungated leaf net of $port for [[$iterm getInst] getName]" }
-    $iterm connect $best
+    return ""
 }
-puts "SRAM clock pins: [expr {[llength $sram_clock_pins] / 2}] joined to leaf nets"
+
+proc leaf_driver {net} {
+    foreach load [$net getITerms] {
+        if {[$load isOutputSignal]} { return $load }
+    }
+}
+
+set sram_clock_buffers 0
+foreach {iterm port} $sram_clock_pins {
+    set box [$iterm getBBox]
+    set inst [$iterm getInst]
+    set best [leaf_of_port $inst [[$iterm getMTerm] getName] [dict get $leaves $port]]
+    if {$best eq ""} {
+        foreach net [dict get $leaves $port] {
+            set driver [[[leaf_driver $net] getInst] getBBox]
+            set distance [expr {abs([$driver xMin] - [$box xMin]) + abs([$driver yMin] - [$box yMin])}]
+            if {$best eq "" || $distance < $best_distance} {
+                set best $net
+                set best_distance $distance
+            }
+        }
+    }
+    if {$best eq ""} { error "no ungated leaf net of $port for [$inst getName]" }
+    $iterm connect $best
+    set driver [[leaf_driver $best] getInst]
+    set origin [$driver getBBox]
+    set distance [expr {abs([$origin xMin] - [$box xMin]) + abs([$origin yMin] - [$box yMin])}]
+    if {$distance > $clock_cluster_diameter * [$block getDbUnitsPerMicron]} {
+        set pin [$inst getName]/[[$iterm getMTerm] getName]
+        insert_buffer -load_pins [list $pin] -buffer_cell $sram_clock_buffer \
+            -location [list [ord::dbu_to_microns [$origin xMin]] [ord::dbu_to_microns [$origin yMin]]] \
+            -buffer_name sram_clock_$sram_clock_buffers
+        [$iterm getNet] setSigType CLOCK
+        incr sram_clock_buffers
+    }
+}
+puts "SRAM clock pins: [expr {[llength $sram_clock_pins] / 2}] joined to leaf nets, $sram_clock_buffers through buffers of their own"
+
 
 # PORT BUFFERS
 # The tree builder hangs its roots and balancing chains straight on the
@@ -273,7 +317,7 @@ puts [format "before repair: setup %.3f ns at ss, hold %.3f ns at ff" \
 # the same pass. With the calibrated wires the placement's drivers break
 # the slew limit on about 600 pins, so the design is repaired first.
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin_tree
 repair_timing -hold -hold_margin $hold_margin
 connect_supplies
 

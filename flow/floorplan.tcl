@@ -59,26 +59,33 @@ foreach inst $macros {
 }
 
 # MACRO ROWS
+# The columns are spread along the core: the gaps between them are logic
+# channels as wide as the core allows, and the end gaps take
+# macro_end_share of an inner gap.
 set master [[lindex $macros 0] getMaster]
 set macro_width [microns [$master getWidth]]
 set macro_height [microns [$master getHeight]]
-set row_span [expr {$macro_columns * $macro_width + ($macro_columns - 1) * $macro_gap}]
+set core_width [microns [$core dx]]
+set macro_gap [expr {($core_width - $macro_columns * $macro_width) / ($macro_columns - 1 + 2 * $macro_end_share)}]
+puts [format "SRAM columns %.1f um apart, %.1f um from the core ends" $macro_gap [expr {$macro_end_share * $macro_gap}]]
 
 proc row_bottom {target} {
     global core_y row_height macro_height macro_top_grid macro_top_offset
     global macro_top_tolerance macro_search_rows
     set nearest [expr {round(($target - $core_y) / $row_height)}]
-    set best {}
-    for {set step -$macro_search_rows} {$step <= $macro_search_rows} {incr step} {
-        set bottom [expr {$core_y + ($nearest + $step) * $row_height}]
-        set residue [expr {fmod($bottom + $macro_height - $macro_top_offset, $macro_top_grid)}]
-        set error [expr {min($residue, $macro_top_grid - $residue)}]
-        if {$best eq "" || $error < [lindex $best 1] - 1e-6} { set best [list $bottom $error] }
+    set found {}
+    for {set distance 0} {$distance <= $macro_search_rows && $found eq ""} {incr distance} {
+        foreach step [lsort -unique [list -$distance $distance]] {
+            set bottom [expr {$core_y + ($nearest + $step) * $row_height}]
+            set residue [expr {fmod($bottom + $macro_height - $macro_top_offset, $macro_top_grid)}]
+            set error [expr {min($residue, $macro_top_grid - $residue)}]
+            if {$error <= $macro_top_tolerance} { set found [list $bottom $error]; break }
+        }
     }
-    lassign $best bottom error
-    if {$error > $macro_top_tolerance} {
+    if {$found eq ""} {
         error "no row near $target puts the SRAM top edge within $macro_top_tolerance um of the routing offset"
     }
+    lassign $found bottom error
     puts [format "macro row at %.2f um, top edge %.2f um off the offset" $bottom $error]
     return $bottom
 }
@@ -86,7 +93,7 @@ set bottom(south) [row_bottom $channel_south]
 set bottom(north) [row_bottom [expr {$die_height - $channel_north - $macro_height}]]
 
 foreach row {north south} {
-    set x [snap [expr {($die_width - $row_span) / 2}] $core_x $site_width]
+    set x [snap [expr {$core_x + $macro_end_share * $macro_gap}] $core_x $site_width]
     for {set column 0} {$column < $macro_columns} {incr column} {
         set inst $slot($row,$column)
         $inst setOrient [dict get $macro_orient $row]
@@ -94,7 +101,7 @@ foreach row {north south} {
         $inst setPlacementStatus FIRM
         set halo [units $macro_halo]
         odb::dbBox_create $inst $halo $halo $halo $halo
-        set x [snap_up [expr {$x + $macro_width + $macro_gap}] $core_x $site_width]
+        set x [snap [expr {$x + $macro_width + $macro_gap}] $core_x $site_width]
     }
 }
 
@@ -117,18 +124,6 @@ foreach inst $macros {
         }
     }
     lappend boxes [list $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-}
-
-# SIDE GAPS
-# Soft blockages keep general logic out of the gaps between SRAMs, where the
-# port-1 data and the address drivers have to pass.
-foreach row {north south} {
-    for {set column 1} {$column < $macro_columns} {incr column} {
-        set west [$slot($row,[expr {$column - 1}]) getBBox]
-        set east [$slot($row,$column) getBBox]
-        set blockage [odb::dbBlockage_create $block [$west xMax] [$west yMin] [$east xMin] [$west yMax]]
-        $blockage setSoft
-    }
 }
 
 # SUPPLIES

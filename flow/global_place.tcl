@@ -13,16 +13,90 @@ set_calibrated_rc
 set_placement_padding -global -left $place_pad -right $place_pad
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
+# SRAM DATA OUTPUTS
+# An SRAM data output may drive 27.6 fF in the macro's view, about 150 um
+# of wire, so whatever it drives is held beside its pin while the rest is
+# placed. A band bank's output drives one capture flop, which is held. A
+# classifier output drives logic, so it gets a buffer that is held instead.
+# The held cells are staggered over rows just outside the halo and are
+# legalized with the rest after global placement.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set row_units [expr {round($row_height * $dbu)}]
+set halo_units [expr {round($macro_halo * $dbu)}]
+set held {}
+set buffered 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $sram_master} continue
+    set macro [$inst getBBox]
+    set pins {}
+    foreach iterm [$inst getITerms] {
+        if {![regexp {^dout[01]\[} [[$iterm getMTerm] getName]]} continue
+        if {[$iterm getNet] eq "NULL"} continue
+        set box [$iterm getBBox]
+        lappend pins [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
+    }
+    set index 0
+    foreach pin [lsort -integer -index 0 $pins] {
+        lassign $pin x y iterm
+        set net [$iterm getNet]
+        set sinks {}
+        foreach other [$net getITerms] {
+            if {[$other isInputSignal]} { lappend sinks $other }
+        }
+        if {![llength $sinks]} continue
+        set target [[lindex $sinks 0] getInst]
+        if {[llength $sinks] != 1 || ![regexp {__s?dfx} [[$target getMaster] getName]]} {
+            insert_buffer -net [$net getName] -buffer_cell $sram_output_buffer \
+                -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+                -buffer_name sram_output_$buffered
+            # The tool appends a number to the name, so the buffer is found
+            # as the one load of the SRAM pin's new net
+            set target ""
+            foreach other [[$iterm getNet] getITerms] {
+                if {[$other isInputSignal]} { set target [$other getInst] }
+            }
+            if {$target eq "" || ![string match sram_output_* [$target getName]]} {
+                error "[$inst getName]/[[$iterm getMTerm] getName]: buffer not found after insertion"
+            }
+            incr buffered
+        }
+        set width [[$target getMaster] getWidth]
+        set step [expr {($index % $sram_output_stagger) * $row_units}]
+        if {$y - [$macro yMin] < [$macro yMax] - $y} {
+            set row_y [expr {[$macro yMin] - $halo_units - $row_units - $step}]
+        } else {
+            set row_y [expr {[$macro yMax] + $halo_units + $step}]
+        }
+        $target setLocation [expr {$x - $width / 2}] $row_y
+        $target setPlacementStatus FIRM
+        lappend held $target
+        incr index
+    }
+}
+connect_supplies
+puts "SRAM outputs: [llength $held] cells held beside their pins, $buffered of them new buffers"
+
 # GLOBAL PLACEMENT
 # Timing-driven placement is kept only if it converges. Otherwise the stage
-# falls back to wirelength-driven placement and says so.
+# falls back to wirelength-driven placement and says so. The timing passes
+# run at 35% and 20% overflow: with the logic spread over the whole core,
+# the stock first pass at 64% overflow repaired nets that were still
+# hundreds of microns long and had not finished after 17 minutes.
+# The scan enable reaches every flop. Buffering it inside the timing passes
+# rebuilt its Steiner tree of 11,920 pins after each buffer, so it is left
+# alone here and buffered in the placement stage once the chains exist.
+set_dont_touch [get_nets scan_en]
 set options [list -density $place_density -pad_left $place_pad -pad_right $place_pad]
-if {$timing_driven && [catch {global_placement -timing_driven {*}$options} message]} {
+if {$timing_driven && [catch {global_placement -timing_driven -timing_driven_net_reweight_overflow {35 20} {*}$options} message]} {
     puts "timing-driven global placement failed ($message), placing for wirelength"
     global_placement {*}$options
 } elseif {!$timing_driven} {
     global_placement {*}$options
 }
+
+foreach inst $held { $inst setPlacementStatus PLACED }
+unset_dont_touch [get_nets scan_en]
 
 check_constraints global_place
 write_db $build/global_place.odb

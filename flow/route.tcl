@@ -60,7 +60,7 @@ if {$step eq "global"} {
     # and the design is routed again.
     estimate_parasitics -global_routing
     repair_design -max_wire_length $max_wire_length
-    repair_timing -setup -setup_margin $setup_margin
+    repair_timing -setup -setup_margin $setup_margin_route
     repair_timing -hold -hold_margin $hold_margin
     detailed_placement
     connect_supplies
@@ -78,7 +78,17 @@ if {$step eq "global"} {
     gui::dump_heatmap Routing $reports/route.congestion.csv
 
     # ANTENNAS
-    repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
+    # Most violations are long met2 and met3 runs into a gate whose driver
+    # joins them only through met4. In run r08 one combined repair placed
+    # 766 jumpers and then 6,588 diodes, about six on each net that it could
+    # not jump. Jumpers are now tried alone first, and diodes then go only
+    # where a jumper could not be placed, at a smaller ratio margin.
+    repair_antennas $antenna_diode -jumper_only -iterations $antenna_iterations
+    repair_antennas $antenna_diode -diode_only -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
+    set diodes 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $antenna_diode} { incr diodes }
+    }
     check_placement -verbose
     connect_supplies
     tee -quiet -file $reports/route.global_antennas.rpt {check_antennas}
@@ -95,6 +105,7 @@ if {$step eq "global"} {
     puts $summary [format "setup_tns_ss_ns  %.3f" [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene ss] max]]]
     puts $summary [format "hold_wns_ff_ns   %.3f" [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ff] min]]]
     puts $summary [format "hold_wns_ss_ns   %.3f" [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] min]]]
+    puts $summary [format "antenna_diodes   %d" $diodes]
     close $summary
     puts [read [open $reports/route.global.rpt]]
 

@@ -44,24 +44,26 @@ set row_height 2.72
 set site_width 0.46
 set utilization_target 46.0
 set utilization_window {40.0 52.0}
-set utilization_enforced 0           ;# the floorplan check only reports it until the RTL is complete
+set utilization_enforced 1
 
 # MACROS
-# Heights from the die edge: 90 + 416.54 + 346.92 + 416.54 + 90 = 1,360. The
-# middle channel gives up 0.08 um of its planned 347 to the real SRAM height.
-# Each row then moves to the nearest row boundary that puts its top edge
-# within macro_top_tolerance of 0.8 um above a multiple of 6.9 um (15 met2
-# tracks), the offset that routed cleanly past the SRAM pins.
-set macro_gap 60.0
+# Two rows of five columns: bank 0, bank 1, classifier, bank 2, bank 3. The
+# columns are spread over the core's length, so the gaps between them are
+# logic channels. Port 0 of every SRAM faces the middle channel, and the
+# outer channels hold the port-1 capture flops. Each row moves to the
+# nearest row boundary that puts its top edge within macro_top_tolerance of
+# 0.8 um above a multiple of 6.9 um (15 met2 tracks), the offset that routed
+# cleanly past the SRAM pins.
 set macro_halo 10.0
-set channel_south 90.0
-set channel_north 90.0
+set channel_south 60.0
+set channel_north 60.0
+set macro_end_share 0.5              ;# end gap over inner gap
 set macro_top_grid 6.9
 set macro_top_offset 0.8
 set macro_top_tolerance 0.4
-set macro_search_rows 4
+set macro_search_rows 8
 set macro_orient {north R0 south MX}
-set macro_columns 5                  ;# bank 0, bank 1, classifier, bank 2, bank 3
+set macro_columns 5
 
 # PINS
 # The pixel pins sit over the gap between U1 and C0. The south group is
@@ -99,6 +101,10 @@ set clock_layer met3
 set place_density 0.55
 set place_pad 1                      ;# sites each side
 set timing_driven 1
-set setup_margin 0.0
+set setup_margin 0.3                 ;# ns, see the tree and routing margins
 set sram_driver sky130_fd_sc_hd__buf_8
 set sram_driver_reach 20.0           ;# um from an SRAM address or mask pin to its driver
+set sram_output_buffer sky130_fd_sc_hd__buf_2
+set sram_output_stagger 3            ;# rows over which the held cells of one SRAM edge are spread
+set sram_output_reach 30.0           ;# um from the halo edge, held to by the floorplan check
+

@@ -14,6 +14,7 @@ set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd
 set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_cluster_size 30
 set clock_cluster_diameter 100.0     ;# um
+set sram_clock_buffer sky130_fd_sc_hd__clkbuf_8
 set clock_pad_cell sky130_fd_sc_hd__clkbuf_2
 set clock_pad_delay 0.25             ;# ns at ss, rounded up from one clkbuf_2 stage so that padding stops short
 set clock_pad_rounds 2
@@ -29,6 +30,14 @@ set clock_gate_split_sinks 150       ;# sinks for each copy of a clock gate
 # worst hold at ff moved by 0.055 ns from the tree to global route (+0.049
 # to -0.006 ns), about the margin.
 set hold_margin 0.05
+
+# Setup margins follow what run r08 lost between stages at ss: 0.73 ns from
+# placement to the tree (ideal against built clocks), 0.31 ns from the tree
+# to global route, and 1.01 ns from global route to the routed and
+# extracted layout. Each repair keeps the loss still to come, so the routed
+# database meets setup before the repair round.
+set setup_margin_tree 0.5
+set setup_margin_route 1.0
 set hold_share_limit 8.0             ;# percent of the standard-cell area
 
 # GLOBAL ROUTE
@@ -42,7 +51,7 @@ set max_wire_length 1000.0           ;# um, for repair on global-route parasitic
 set sram_antenna_gate_area 0.06
 set antenna_diode sky130_fd_sc_hd__diode_2
 set antenna_iterations 5
-set antenna_ratio_margin 30
+set antenna_ratio_margin 10
 
 # DETAILED ROUTE
 set route_threads 8

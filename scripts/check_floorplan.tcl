@@ -51,7 +51,8 @@ if {"met5" ni $supply_layers} { fail "met5 is not among the supply layers {$supp
 if {[dict get $macro_orient north] ne "R0" || [dict get $macro_orient south] ne "MX"} {
     fail "settings orient the rows as {$macro_orient}, not north R0 and south MX"
 }
-if {$macro_gap < 60.0} { fail "settings allow SRAM gaps of $macro_gap um, under 60 um" }
+if {$macro_end_share <= 0} { fail "settings leave no gap at the core ends (macro_end_share $macro_end_share)" }
+set macro_gap 60.0                   ;# um, the least gap between SRAMs
 
 # UTILIZATION
 # Standard cells with taps, and the SRAMs, over the core. Fill and decap
@@ -178,14 +179,41 @@ foreach inst [$block getInsts] {
     }
 }
 if {$intruders > 5} { fail "[expr {$intruders - 5}] more cells lie inside SRAM halos" }
-set soft 0
-foreach blockage [$block getBlockages] {
-    if {[$blockage isSoft]} { incr soft }
+if {!$intruders && $legalized} { pass "SRAM halos clear" }
+
+# SRAM DATA OUTPUTS
+# Each used data output drives one cell, held within reach of its pin
+set reach [expr {round(($macro_halo + $sram_output_reach) * $dbu)}]
+set outputs 0
+set far 0
+foreach inst [$block getInsts] {
+    if {!$legalized} break
+    if {[[$inst getMaster] getName] ne $sram_master} continue
+    foreach iterm [$inst getITerms] {
+        if {![regexp {^dout[01]\[} [[$iterm getMTerm] getName]]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        set loads {}
+        foreach other [$net getITerms] {
+            if {[$other isInputSignal]} { lappend loads $other }
+        }
+        if {![llength $loads]} continue
+        incr outputs
+        set pin [$iterm getBBox]
+        set load [[lindex $loads 0] getBBox]
+        set distance [expr {abs(([$pin xMin] + [$pin xMax]) / 2 - ([$load xMin] + [$load xMax]) / 2) +
+                            abs(([$pin yMin] + [$pin yMax]) / 2 - ([$load yMin] + [$load yMax]) / 2)}]
+        if {[llength $loads] != 1 || $distance > $reach} {
+            incr far
+            if {$far <= 5} {
+                fail [format "%s/%s drives %d cells, the first %.1f um away" [$inst getName] \
+                    [[$iterm getMTerm] getName] [llength $loads] [microns $distance]]
+            }
+        }
+    }
 }
-if {$soft < 2 * ($macro_columns - 1)} {
-    fail "$soft soft blockages, the side gaps need [expr {2 * ($macro_columns - 1)}]"
-}
-if {!$intruders && $soft >= 2 * ($macro_columns - 1)} { pass "SRAM halos clear and side gaps blocked" }
+if {$far > 5} { fail "[expr {$far - 5}] more SRAM data outputs drive far or several cells" }
+if {$legalized && !$far} { pass "$outputs SRAM data outputs each drive one cell beside the pin" }
 
 # PINS
 proc group_of {name groups} {

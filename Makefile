@@ -28,7 +28,7 @@ lib:
 synth:
 	@test -f $(RTL_LIST) || { echo "synth: $(RTL_LIST) is missing"; exit 1; }
 	@$(STAGE) synth $(BUILD)/synth.v "flow/synth.tcl flow/settings.tcl $(RTL_LIST) $(RTL_FILES)" \
-	    $(YOSYS) -l $(BUILD)/logs/synth.yosys.log -c flow/synth.tcl
+	    env LANES=$(LANES) $(YOSYS) -l $(BUILD)/logs/synth.yosys.log -c flow/synth.tcl
 	@grep -m1 -A12 'cells$$' $(BUILD)/reports/synth_stat.rpt | head -1
 
 floorplan: lib synth
@@ -151,6 +151,35 @@ scan-shift-bad:
 	@if scripts/scan_shift.sh tests/cases/scan_bad/fde.v tests/cases/scan_bad/scan_chains.txt build/scan_shift_bad > build/scan_shift_bad.log 2>&1; then \
 	    echo "scan-shift: the check passed a bad input"; exit 1; \
 	fi; grep -q '^SCAN FAIL chain 4:' build/scan_shift_bad.log && echo "scan-shift: bad input rejected"
+
+# BENCH AT ANOTHER LANE COUNT
+# FDE_LANES sets the lane count of both the bench and the DUT, which the sign-off bench takes at
+# the RTL's default. The kit's cell models are read at run time, outside the repository.
+.PHONY: bench-lanes
+
+BENCH_LANES_TESTS ?= workload
+BENCH_LANES_BUILD = build/bench_lanes/l$(LANES)
+CELL_MODELS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+
+bench-lanes:
+	@test -n "$(LANES)" || { echo "bench-lanes: give the lane count, as in make bench-lanes LANES=2"; exit 1; }
+	@mkdir -p $(BENCH_LANES_BUILD)
+	@verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	    -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -Werror-USERERROR -DFUNCTIONAL -DUNIT_DELAY= +define+FDE_LANES=$(LANES) \
+	    --Mdir $(BENCH_LANES_BUILD)/obj --top-module fde_tb -o bench -j 4 \
+	    $(CELL_MODELS)/primitives.v $(CELL_MODELS)/sky130_fd_sc_hd.v tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v \
+	    $(RTL_FILES) tb/fde_tb.v > $(BENCH_LANES_BUILD)/build.log 2>&1 || \
+	    { grep -m5 '%Error' $(BENCH_LANES_BUILD)/build.log; echo "bench-lanes: no bench at LANES=$(LANES)"; exit 1; }
+	@failed=0; \
+	for test in $(BENCH_LANES_TESTS); do \
+	    log=$(BENCH_LANES_BUILD)/$$test.log; \
+	    timeout 600 $(BENCH_LANES_BUILD)/obj/bench +test=$$test +period_ns=12 > $$log 2>&1 || failed=1; \
+	    grep '^FIGURE' $$log; \
+	    grep -m5 'BENCH FAIL' $$log && failed=1; \
+	    [ "$$(grep -v '^- ' $$log | tail -n1)" = "BENCH PASS" ] || failed=1; \
+	    echo "bench-lanes: $$test at LANES=$(LANES), log in $$log"; \
+	done; \
+	if [ $$failed = 0 ]; then echo "BENCH-LANES PASS"; else echo "BENCH-LANES FAIL"; exit 1; fi
 
 # SIGN-OFF
 .PHONY: signoff-function signoff-early

@@ -6,7 +6,7 @@ The engine ``fde`` finds upright faces and faces rolled by 45 degrees in
 pyramid level as vertical tiles of 64 columns, four 8-bit pixels a beat. The
 engine builds the upright and tilted integral images of a rolling band of 32
 rows, computes the normalization of every window, and runs a boosted cascade
-of Haar-like weak classifiers over four adjacent windows at a time. A shared
+of Haar-like weak classifiers over a group of adjacent windows at a time. A shared
 trunk of stages is followed by three pose branches, and each window that
 passes a branch leaves as one 48-bit detection towards the CPU subsystem to
 the south. The CPU loads the cascade and reads status through a 32-bit
@@ -216,11 +216,22 @@ Groups and lockstep
 -------------------
 
 The lanes evaluate ``LANES`` adjacent windows together, ``LANES`` = 4 in this
-revision. A group is the windows ``x0 = 4g`` to ``4g + 3`` of one window row
-``y0``, for ``g = 0`` to ``(W - 20) div 4``. A lane whose window has
-``x0 > W - 20`` starts dead, so the last group of a row may hold one to four
-live windows. Every lane reads the same corners of the same classifier at the
-same time.
+revision. A group is the windows ``x0 = LANES g`` to ``LANES g + LANES - 1``
+of one window row ``y0``, for ``g = 0`` to ``(W - 20) div LANES``. A lane
+whose window has ``x0 > W - 20`` starts dead, so the last group of a row may
+hold one to ``LANES`` live windows. Every lane reads the same corners of the
+same classifier at the same time.
+
+``LANES`` is 2 or 4, so that a group lies within the four banks of one fetch
+and within one block of four columns of the variance unit. Three lanes are
+rejected when the RTL is elaborated, because window ``x0 = 44`` of a
+full-width tile would then be lane 2 of a live group, whose tilted corner on
+column 64 needs ``T(63, y - 1)`` from bank 3 in the fetch where lane 1 reads
+``T(63, y)`` from the same bank.
+
+The order of a row's detections follows the groups, and ``EVALUATIONS``
+counts classifier runs of groups, so both depend on ``LANES``. The set of
+detections does not.
 
 A group is evaluated as follows:
 
@@ -298,9 +309,9 @@ Throughput
 ----------
 
 The requirement is one weak classifier for four windows every 10 cycles or
-fewer. The figure is
+fewer. An evaluation covers ``LANES`` windows, so the figure is
 
-.. math:: classifier\_cycles = BUSY\_CYCLES / EVALUATIONS
+.. math:: classifier\_cycles = \frac{4 \cdot BUSY\_CYCLES}{LANES \cdot EVALUATIONS}
 
 ``BUSY_CYCLES`` counts every cycle in which a group is in progress, and every
 cycle in which the next group's rows are in the band but it waits for its
@@ -310,10 +321,13 @@ counted. Both counters are readable registers, and the workload run of the
 testbench prints the figure.
 
 The norms of the next group are computed while the current group runs, in
-four parallel square-root units. The variance unit's budget is four norms in
-the time of the shortest group that the cascade allows (one first-stage
-classifier at 5 cycles plus a stage boundary of 6), and its port-0 reads for
-the row update are spread over the groups of the row.
+four parallel square-root units, one for each window of a block of four
+columns. With two lanes, the four norms of a block serve two groups, and the
+last block of a row serves one when window ``4k + 2`` lies beyond ``W - 20``.
+The variance unit's budget is four norms in the time of the shortest group
+that the cascade allows (one first-stage classifier at 5 cycles plus a stage
+boundary of 6), and its port-0 reads for the row update are spread over the
+groups of the row.
 
 Detection control
 -----------------

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import math
+import os
 import sys
 from dataclasses import dataclass
 from pathlib import Path
@@ -10,7 +11,8 @@ BEATS_PER_ROW = TILE_COLUMNS // 4
 BAND_ROWS = 32
 WINDOW = 20
 WINDOW_AREA = WINDOW * WINDOW
-LANES = 4
+ALLOWED_LANES = (2, 4)
+LANES = int(os.environ.get("LANES", "4"))
 CLASSIFIERS = 512
 STAGES = 32
 SEQUENCES = 4
@@ -425,15 +427,28 @@ class Detection:
                    signed(word >> 27, SCORE_BITS))
 
 
-def group_lanes(width, group):
-    return [(4 * group + lane, 4 * group + lane <= width - WINDOW) for lane in range(LANES)]
+def check_lanes(lanes):
+    if lanes not in ALLOWED_LANES:
+        raise ValueError(f"LANES is {lanes}; a group must tile the four banks, so it is one of {ALLOWED_LANES}")
+    return lanes
+
+
+def group_lanes(width, group, lanes=None):
+    lanes = LANES if lanes is None else lanes
+    return [(lanes * group + lane, lanes * group + lane <= width - WINDOW) for lane in range(lanes)]
+
+
+def group_count(width, lanes=None):
+    lanes = LANES if lanes is None else lanes
+    return (width - WINDOW) // lanes + 1
 
 
 # ENGINE
 
 class Engine:
-    def __init__(self, cascade, dump=None, out=sys.stdout):
+    def __init__(self, cascade, dump=None, out=sys.stdout, lanes=None):
         self.cascade = cascade
+        self.lanes = check_lanes(LANES if lanes is None else lanes)
         self.band = Band()
         self.evaluations = 0
         self.detections = []
@@ -469,7 +484,7 @@ class Engine:
             for y0 in range(header.rows - WINDOW + 1):
                 write_through(y0 + WINDOW - 1)
                 norms = window_norms(pixels, y0)
-                for group in range((width - WINDOW) // 4 + 1):
+                for group in range(group_count(width, self.lanes)):
                     dumping = self.dump == (self.tiles, y0, group)
                     self.run_group(header, y0, group, norms, dumping)
                     if dumping:
@@ -479,7 +494,7 @@ class Engine:
         self.tiles += 1
 
     def run_group(self, header, y0, group, norms, dumping=False):
-        lanes = group_lanes(header.valid_width, group)
+        lanes = group_lanes(header.valid_width, group, self.lanes)
         live = [alive for _, alive in lanes]
         lane_norms = [norms[x0].norm if alive else 0 for x0, alive in lanes]
         if dumping:
@@ -501,11 +516,11 @@ class Engine:
 
     def run_sequence(self, index, mask, lanes, y0, lane_norms, dumping):
         alive = list(mask)
-        scores = [0] * LANES
+        scores = [0] * self.lanes
         fetch = self.band.read
         for stage_index in self.cascade.sequence_stages(index):
             stage = self.cascade.stages[stage_index]
-            scores = [0] * LANES
+            scores = [0] * self.lanes
             if dumping:
                 print(f"{SEQUENCE_NAMES[index]}: stage {stage_index}, first word {stage.first}, "
                       f"count {stage.count}, threshold {stage.threshold}", file=self.out)
@@ -513,7 +528,7 @@ class Engine:
                 classifier = self.cascade.classifiers[word]
                 corners = self.corners[word]
                 self.evaluations += 1
-                features = [None] * LANES
+                features = [None] * self.lanes
                 for lane, (x0, _) in enumerate(lanes):
                     if alive[lane]:
                         features[lane] = feature_value(corners, classifier.tilted, fetch, x0, y0)
@@ -521,7 +536,7 @@ class Engine:
                 if dumping:
                     self.dump_classifier(word, classifier, features, lane_norms, lanes, y0)
             scores = [signed(score, SCORE_BITS) for score in scores]
-            alive = [alive[lane] and scores[lane] >= stage.threshold for lane in range(LANES)]
+            alive = [alive[lane] and scores[lane] >= stage.threshold for lane in range(self.lanes)]
             if dumping:
                 print(f"  scores {' '.join(f'{s:8d}' for s in scores)}  pass "
                       f"{''.join(str(int(a)) for a in alive)}", file=self.out)
@@ -572,6 +587,14 @@ def read_hex(path):
     return lines
 
 
+def expect_file(lanes):
+    return f"expect_lanes{lanes}.hex"
+
+
+def counts_file(lanes):
+    return f"counts_lanes{lanes}.hex"
+
+
 def load_case(folder):
     folder = Path(folder)
     beats = [parse_beat(line) for line in read_hex(folder / "stream.hex")]
@@ -586,12 +609,15 @@ def main(argv=None):
                         help="print norms, feature values and stage scores of one group")
     parser.add_argument("--tile", type=int, default=0, help="tile of the dumped group (default 0)")
     parser.add_argument("--corners", action="store_true", help="also print every corner value read")
+    parser.add_argument("--lanes", type=int, default=LANES,
+                        help=f"windows in a group, one of {ALLOWED_LANES} (default {LANES}, from LANES)")
     args = parser.parse_args(argv)
+    check_lanes(args.lanes)
 
     beats, writes = load_case(args.case)
     cascade = Cascade.from_writes(writes)
     if args.dump:
-        engine = Engine(cascade, dump=(args.tile, args.dump[0], args.dump[1]))
+        engine = Engine(cascade, dump=(args.tile, args.dump[0], args.dump[1]), lanes=args.lanes)
         engine.dump_corners = args.corners
         engine.run_stream(beats)
         if not engine.dumped:
@@ -599,7 +625,7 @@ def main(argv=None):
             return 1
         return 0
 
-    engine = Engine(cascade)
+    engine = Engine(cascade, lanes=args.lanes)
     tile_evaluations = []
     for tile in parse_stream(beats):
         before = engine.evaluations
@@ -615,13 +641,14 @@ def main(argv=None):
           f"(poses {poses[0]}/{poses[1]}/{poses[2]}), evaluations {engine.evaluations}")
 
     folder = Path(args.case)
-    if (folder / "expect.hex").exists():
-        expected = [int(line, 16) for line in read_hex(folder / "expect.hex")]
+    expect, counts = expect_file(args.lanes), counts_file(args.lanes)
+    if (folder / expect).exists():
+        expected = [int(line, 16) for line in read_hex(folder / expect)]
         got = [d.encode() for d in engine.detections]
-        counts = [int(line, 16) for line in read_hex(folder / "counts.hex")]
+        counted = [int(line, 16) for line in read_hex(folder / counts)]
         totals = [len(beats), len(writes), len(got), engine.evaluations]
-        same = expected == got and counts == totals + tile_evaluations
-        print("matches expect.hex and counts.hex" if same else "differs from expect.hex or counts.hex")
+        same = expected == got and counted == totals + tile_evaluations
+        print(f"matches {expect} and {counts}" if same else f"differs from {expect} or {counts}")
         return 0 if same else 1
     return 0
 

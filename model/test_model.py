@@ -390,7 +390,7 @@ def random_cascade(seed, trunk, branches, stage_base=0, word_base=0):
     return fde.Cascade(classifiers, stages, sequences)
 
 
-def reference_tile(cascade, tile):
+def reference_tile(cascade, tile, lanes):
     # Window by window, with the group rules applied afterwards
     width = tile.header.valid_width
     fetch = fde.full_image_fetch(fde.upright_integral(tile.pixels), fde.tilted_integral(tile.pixels))
@@ -416,8 +416,8 @@ def reference_tile(cascade, tile):
     detections = []
     evaluations = 0
     for y0 in range(tile.header.rows - 19):
-        for group in range((width - 20) // 4 + 1):
-            x0s = [x0 for x0 in range(4 * group, 4 * group + 4) if x0 <= width - 20]
+        for group in range((width - 20) // lanes + 1):
+            x0s = [x0 for x0 in range(lanes * group, lanes * group + lanes) if x0 <= width - 20]
             results = {}
             for x0 in x0s:
                 values = [tile.pixels[y][x] for y in range(y0, y0 + 20) for x in range(x0, x0 + 20)]
@@ -440,17 +440,19 @@ def reference_tile(cascade, tile):
 
 
 def compare_engine(cascade, tiles):
-    engine = fde.Engine(cascade)
-    expected = []
-    evaluations = 0
-    for tile in tiles:
-        engine.run_tile(tile)
-        found, count = reference_tile(cascade, tile)
-        expected += found
-        evaluations += count
-    got = [d.encode() for d in engine.detections]
-    assert got == expected, f"{len(got)} detections, reference {len(expected)}"
-    assert engine.evaluations == evaluations, (engine.evaluations, evaluations)
+    # At every lane count; the figures returned are those of the last
+    for lanes in fde.ALLOWED_LANES:
+        engine = fde.Engine(cascade, lanes=lanes)
+        expected = []
+        evaluations = 0
+        for tile in tiles:
+            engine.run_tile(tile)
+            found, count = reference_tile(cascade, tile, lanes)
+            expected += found
+            evaluations += count
+        got = [d.encode() for d in engine.detections]
+        assert got == expected, f"{len(got)} detections at {lanes} lanes, reference {len(expected)}"
+        assert engine.evaluations == evaluations, (lanes, engine.evaluations, evaluations)
     return len(got), evaluations
 
 
@@ -475,11 +477,13 @@ def engine_with_empty_trunk():
 
 @check
 def group_lanes_and_dead_windows():
-    width = 36
-    lanes = [fde.group_lanes(width, g) for g in range((width - 20) // 4 + 1)]
-    assert len(lanes) == 5 and [alive for _, alive in lanes[-1]] == [True, False, False, False]
-    assert [alive for _, alive in fde.group_lanes(64, 11)] == [True, False, False, False]
-    assert [alive for _, alive in fde.group_lanes(20, 0)] == [True, False, False, False]
+    for count in fde.ALLOWED_LANES:
+        last = [True] + [False] * (count - 1)
+        lanes = [fde.group_lanes(36, g, count) for g in range(fde.group_count(36, count))]
+        assert len(lanes) == 16 // count + 1 and [alive for _, alive in lanes[-1]] == last
+        assert [alive for _, alive in fde.group_lanes(64, 44 // count, count)] == last
+        assert [alive for _, alive in fde.group_lanes(20, 0, count)] == last
+        assert [x0 for x0, _ in fde.group_lanes(64, 3, count)] == list(range(3 * count, 4 * count))
 
 
 # MUTATIONS
@@ -536,8 +540,9 @@ def mutations():
     def byte_order(four):
         return four[3] | four[2] << 8 | four[1] << 16 | four[0] << 24
 
-    def dead_lanes(width, group):
-        return [(4 * group + lane, 4 * group + lane <= width - 19) for lane in range(fde.LANES)]
+    def dead_lanes(width, group, lanes=None):
+        lanes = fde.LANES if lanes is None else lanes
+        return [(lanes * group + lane, lanes * group + lane <= width - 19) for lane in range(lanes)]
 
     def ring_weight():
         fde.CELL_WEIGHTS[5] = [[-1, -1, -1], [-1, 9, -1], [-1, -1, -1]]
@@ -568,7 +573,7 @@ def mutations():
 
     def empty_trunk(self, index, mask, *rest):
         if not self.cascade.sequences[index].count:
-            return [False] * fde.LANES, [0] * fde.LANES
+            return [False] * self.lanes, [0] * self.lanes
         return original_sequence(self, index, mask, *rest)
 
     def branch_mask(self, index, mask, *rest):

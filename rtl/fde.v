@@ -1,4 +1,4 @@
-// Face detection engine: integral images, window norms and a cascade of Haar-like classifiers over four windows at a time.
+// Face detection engine: integral images, window norms and a cascade of Haar-like classifiers over a group of adjacent windows at a time.
 module fde #(
     parameter LANES = 4
 ) (
@@ -27,6 +27,16 @@ module fde #(
     /* verilator lint_on UNUSEDSIGNAL */
     output [7:0] scan_out
 );
+
+// LANE COUNT
+// A group must tile the four banks of a row. With three lanes, lane 2 of the last group of a
+// full-width tile would read the tilted column 64 from bank 3 in the fetch where lane 1 reads
+// column 63, and groups would straddle the variance unit's blocks of four columns.
+generate
+    if (LANES != 2 && LANES != 4) begin : g_lane_count
+        $error("fde: LANES must be 2 or 4");
+    end
+endgenerate
 
 // RESETS
 // The core reset also reaches the register domain as data, for REG_STATUS.
@@ -138,10 +148,12 @@ fde_band_store u_band (
 wire tile_run;
 wire tile_stop;
 wire norms_ready;
-wire [63:0] norms;
+wire [16*LANES-1:0] norms;
 wire norms_take;
 
-fde_variance u_variance (
+fde_variance #(
+    .LANES(LANES)
+) u_variance (
     .clk(clk),
     .rst_n(core_rst_n),
     .test_mode(test_mode),
@@ -168,12 +180,14 @@ fde_variance u_variance (
 wire issue_tilted;
 wire [1:0] issue_rotation_1;
 wire [1:0] issue_rotation_0;
-wire [3:0] issue_zero_1;
-wire [3:0] issue_zero_0;
-wire [71:0] values_1;
-wire [71:0] values_0;
+wire [LANES-1:0] issue_zero_1;
+wire [LANES-1:0] issue_zero_0;
+wire [18*LANES-1:0] values_1;
+wire [18*LANES-1:0] values_0;
 
-fde_column_align u_align (
+fde_column_align #(
+    .LANES(LANES)
+) u_align (
     .clk(clk),
     .issue_tilted(issue_tilted),
     .issue_rotation_1(issue_rotation_1),
@@ -189,7 +203,7 @@ fde_column_align u_align (
 );
 
 // LANES
-wire [3:0] lane_enable;
+wire [LANES-1:0] lane_enable;
 wire lane_first;
 wire [4:0] lane_coefficient_1;
 wire [4:0] lane_coefficient_0;
@@ -200,96 +214,35 @@ wire [11:0] lane_left;
 wire [11:0] lane_right;
 wire [21:0] lane_need_left;
 wire [21:0] lane_need_right;
-wire [3:0] lane_pass;
-wire [83:0] lane_score;
+wire [LANES-1:0] lane_pass;
+wire [21*LANES-1:0] lane_score;
 
-fde_lane u_lane_0 (
-    .clk(clk),
-    .enable(lane_enable[0]),
-    .test_mode(test_mode),
-    .norm_load(norms_take),
-    .norm_in(norms[15:0]),
-    .value_1(values_1[17:0]),
-    .value_0(values_0[17:0]),
-    .accumulate_first(lane_first),
-    .coefficient_1(lane_coefficient_1),
-    .coefficient_0(lane_coefficient_0),
-    .threshold(lane_threshold),
-    .compare(lane_compare),
-    .compare_stage_first(lane_compare_stage_first),
-    .leaf_left(lane_left),
-    .leaf_right(lane_right),
-    .need_left(lane_need_left),
-    .need_right(lane_need_right),
-    .pass(lane_pass[0]),
-    .score(lane_score[20:0])
-);
-
-fde_lane u_lane_1 (
-    .clk(clk),
-    .enable(lane_enable[1]),
-    .test_mode(test_mode),
-    .norm_load(norms_take),
-    .norm_in(norms[31:16]),
-    .value_1(values_1[35:18]),
-    .value_0(values_0[35:18]),
-    .accumulate_first(lane_first),
-    .coefficient_1(lane_coefficient_1),
-    .coefficient_0(lane_coefficient_0),
-    .threshold(lane_threshold),
-    .compare(lane_compare),
-    .compare_stage_first(lane_compare_stage_first),
-    .leaf_left(lane_left),
-    .leaf_right(lane_right),
-    .need_left(lane_need_left),
-    .need_right(lane_need_right),
-    .pass(lane_pass[1]),
-    .score(lane_score[41:21])
-);
-
-fde_lane u_lane_2 (
-    .clk(clk),
-    .enable(lane_enable[2]),
-    .test_mode(test_mode),
-    .norm_load(norms_take),
-    .norm_in(norms[47:32]),
-    .value_1(values_1[53:36]),
-    .value_0(values_0[53:36]),
-    .accumulate_first(lane_first),
-    .coefficient_1(lane_coefficient_1),
-    .coefficient_0(lane_coefficient_0),
-    .threshold(lane_threshold),
-    .compare(lane_compare),
-    .compare_stage_first(lane_compare_stage_first),
-    .leaf_left(lane_left),
-    .leaf_right(lane_right),
-    .need_left(lane_need_left),
-    .need_right(lane_need_right),
-    .pass(lane_pass[2]),
-    .score(lane_score[62:42])
-);
-
-fde_lane u_lane_3 (
-    .clk(clk),
-    .enable(lane_enable[3]),
-    .test_mode(test_mode),
-    .norm_load(norms_take),
-    .norm_in(norms[63:48]),
-    .value_1(values_1[71:54]),
-    .value_0(values_0[71:54]),
-    .accumulate_first(lane_first),
-    .coefficient_1(lane_coefficient_1),
-    .coefficient_0(lane_coefficient_0),
-    .threshold(lane_threshold),
-    .compare(lane_compare),
-    .compare_stage_first(lane_compare_stage_first),
-    .leaf_left(lane_left),
-    .leaf_right(lane_right),
-    .need_left(lane_need_left),
-    .need_right(lane_need_right),
-    .pass(lane_pass[3]),
-    .score(lane_score[83:63])
-);
+genvar lane;
+generate
+    for (lane = 0; lane < LANES; lane = lane + 1) begin : g_lane
+        fde_lane u_lane (
+            .clk(clk),
+            .enable(lane_enable[lane]),
+            .test_mode(test_mode),
+            .norm_load(norms_take),
+            .norm_in(norms[16*lane +: 16]),
+            .value_1(values_1[18*lane +: 18]),
+            .value_0(values_0[18*lane +: 18]),
+            .accumulate_first(lane_first),
+            .coefficient_1(lane_coefficient_1),
+            .coefficient_0(lane_coefficient_0),
+            .threshold(lane_threshold),
+            .compare(lane_compare),
+            .compare_stage_first(lane_compare_stage_first),
+            .leaf_left(lane_left),
+            .leaf_right(lane_right),
+            .need_left(lane_need_left),
+            .need_right(lane_need_right),
+            .pass(lane_pass[lane]),
+            .score(lane_score[21*lane +: 21])
+        );
+    end
+endgenerate
 
 // SEQUENCER
 wire detect_enable;

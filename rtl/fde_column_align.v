@@ -1,25 +1,27 @@
 // Rotates the four bank words of each fetch onto the lanes and forces the corners outside the tile to zero.
-module fde_column_align (
+module fde_column_align #(
+    parameter LANES = 4
+) (
     input clk,
     input issue_tilted,
     input [1:0] issue_rotation_1,
     input [1:0] issue_rotation_0,
-    input [3:0] issue_zero_1,
-    input [3:0] issue_zero_0,
+    input [LANES-1:0] issue_zero_1,
+    input [LANES-1:0] issue_zero_0,
     input [71:0] port1_upright,
     input [71:0] port1_tilted,
     input [71:0] port0_upright,
     input [71:0] port0_tilted,
-    output reg [71:0] values_1,
-    output reg [71:0] values_0
+    output reg [18*LANES-1:0] values_1,
+    output reg [18*LANES-1:0] values_0
 );
 
 // CONTROLS AT THE CAPTURE STAGE
 reg tilted;
 reg [1:0] rotation_1;
 reg [1:0] rotation_0;
-reg [3:0] zero_1;
-reg [3:0] zero_0;
+reg [LANES-1:0] zero_1;
+reg [LANES-1:0] zero_0;
 
 always @(posedge clk) begin
     tilted <= issue_tilted;
@@ -36,7 +38,7 @@ wire [71:0] banks_0 = tilted ? port0_tilted : port0_upright;
 // ROTATION TO THE LANES
 genvar lane;
 generate
-    for (lane = 0; lane < 4; lane = lane + 1) begin : g_lane
+    for (lane = 0; lane < LANES; lane = lane + 1) begin : g_lane
         localparam [1:0] OFFSET = lane;
         wire [1:0] bank_1 = rotation_1 + OFFSET;
         wire [1:0] bank_0 = rotation_0 + OFFSET;

@@ -33,9 +33,9 @@ module fde_sequencer #(
     output reg issue_tilted,
     output reg [1:0] issue_rotation_1,
     output reg [1:0] issue_rotation_0,
-    output reg [3:0] issue_zero_1,
-    output reg [3:0] issue_zero_0,
-    output [3:0] lane_enable,
+    output reg [LANES-1:0] issue_zero_1,
+    output reg [LANES-1:0] issue_zero_0,
+    output [LANES-1:0] lane_enable,
     output lane_first,
     output [4:0] lane_coefficient_1,
     output [4:0] lane_coefficient_0,
@@ -46,8 +46,8 @@ module fde_sequencer #(
     output [11:0] lane_right,
     output [21:0] lane_need_left,
     output [21:0] lane_need_right,
-    input [3:0] lane_pass,
-    input [83:0] lane_score,
+    input [LANES-1:0] lane_pass,
+    input [21*LANES-1:0] lane_score,
     input room,
     output reg push,
     output reg [47:0] push_data,
@@ -67,9 +67,10 @@ module fde_sequencer #(
 
 localparam [5:0] GROUP_STEP = LANES;
 localparam [7:0] COLUMN_STEP = LANES;
-localparam [3:0] ALL_LANES = 4'hf;
-localparam [3:0] USED_LANES = 4'hf >> (4 - LANES);
-localparam [3:0] FIRST_LANE = 4'h1;
+localparam [LANES-1:0] NO_LANES = {LANES{1'b0}};
+localparam [LANES-1:0] ALL_LANES = {LANES{1'b1}};
+localparam [LANES-1:0] FIRST_LANE = {{LANES-1{1'b0}}, 1'b1};
+localparam LANE_BITS = LANES > 2 ? 2 : 1;
 
 localparam [1:0] INFO_READY = 2'd0;
 localparam [1:0] INFO_INDEX = 2'd1;
@@ -317,13 +318,21 @@ reg [5:0] grp_g;
 reg [9:0] grp_y0;
 reg grp_row_zero;
 reg grp_row_low;
-reg [3:0] alive;
-reg [3:0] survivors;
+reg [LANES-1:0] alive;
+reg [LANES-1:0] survivors;
+reg [LANES-1:0] last_lanes;
 
 wire pend_last_group = pend_g == last_group;
 wire grp_last_group = grp_g == last_group;
-wire [3:0] last_lanes = {last_lane == 6'd3, last_lane >= 6'd2, last_lane >= 6'd1, 1'b1};
-wire [3:0] pend_live = USED_LANES & (pend_last_group ? last_lanes : ALL_LANES);
+wire [LANES-1:0] pend_live = pend_last_group ? last_lanes : ALL_LANES;
+
+// lanes of the last group whose windows lie on the tile
+integer live_lane;
+
+always @(*) begin
+    for (live_lane = 0; live_lane < LANES; live_lane = live_lane + 1)
+        last_lanes[live_lane] = live_lane <= last_lane;
+end
 
 assign lane_enable = alive;
 
@@ -385,7 +394,7 @@ reg emit_started;
 reg slot_filled;
 
 wire stage_end = c5_valid & c5_stage_last;
-wire [3:0] passed = alive & lane_pass;
+wire [LANES-1:0] passed = alive & lane_pass;
 wire any_passed = |passed;
 wire in_trunk = cur_q == 2'd0;
 wire skip_possible = !in_trunk & skip_valid;
@@ -515,7 +524,7 @@ always @(posedge clk or negedge rst_n) begin
         group_active <= 1'b0;
         pend_valid <= 1'b0;
         norms_take <= 1'b0;
-        alive <= 4'd0;
+        alive <= NO_LANES;
     end else begin
         tile_done <= (tile_start & !evaluate) | tile_complete | abandon;
         tile_stop <= abandon;
@@ -544,7 +553,7 @@ always @(posedge clk or negedge rst_n) begin
         if (group_launch)
             alive <= pend_live;
         else if (group_end)
-            alive <= 4'd0;
+            alive <= NO_LANES;
         else if (transition & (!cur_last_of_sequence | in_trunk) & any_passed)
             alive <= passed;
         else if (transition)
@@ -846,7 +855,7 @@ end
 // written as a carry-save step and one add, so that the add maps to a parallel-prefix adder.
 wire [35:0] main_address [0:1];
 wire [1:0] main_rotation [0:1];
-wire [3:0] main_zero [0:1];
+wire [LANES-1:0] main_zero [0:1];
 wire [4:0] corner_coefficient [0:1];
 wire [1:0] grid_last_i = grid_columns(gen_type);
 wire [1:0] grid_last_j = grid_rows(gen_type);
@@ -896,7 +905,7 @@ generate
 
         assign main_address[slot] = {bank_3, bank_2, bank_1, bank_0};
         assign main_rotation[slot] = right_edge ? 2'd3 : rotation;
-        assign main_zero[slot] = {4{row_outside}} | (FIRST_LANE & {4{left_edge | (right_edge & above_outside)}});
+        assign main_zero[slot] = {LANES{row_outside}} | (FIRST_LANE & {LANES{left_edge | (right_edge & above_outside)}});
         assign corner_coefficient[slot] = point[4:0];
     end
 endgenerate
@@ -910,14 +919,14 @@ reg f1_first;
 reg f1_last;
 reg [35:0] f1_address;
 reg [1:0] f1_rotation;
-reg [3:0] f1_zero;
+reg [LANES-1:0] f1_zero;
 reg [4:0] f1_coefficient;
 reg f0_present;
 reg f0_fetch;
 reg f0_last;
 reg [35:0] f0_address;
 reg [1:0] f0_rotation;
-reg [3:0] f0_zero;
+reg [LANES-1:0] f0_zero;
 reg [4:0] f0_coefficient;
 reg f_tilted;
 
@@ -935,11 +944,11 @@ wire [4:0] extra_coefficient = gen_type == 3'd0 ? MINUS_1 : PLUS_1;
 
 wire [35:0] a_address = a_extra ? extra_address : main_address[0];
 wire [1:0] a_rotation = a_extra ? 2'd0 : main_rotation[0];
-wire [3:0] a_zero = empty_word ? ALL_LANES : a_extra ? ~FIRST_LANE : main_zero[0];
+wire [LANES-1:0] a_zero = empty_word ? ALL_LANES : a_extra ? ~FIRST_LANE : main_zero[0];
 wire [4:0] a_coefficient = a_extra ? extra_coefficient : corner_coefficient[0];
 wire [35:0] b_address = b_extra ? extra_address : main_address[1];
 wire [1:0] b_rotation = b_extra ? 2'd0 : main_rotation[1];
-wire [3:0] b_zero = b_extra ? ~FIRST_LANE : main_zero[1];
+wire [LANES-1:0] b_zero = b_extra ? ~FIRST_LANE : main_zero[1];
 wire [4:0] b_coefficient = b_extra ? extra_coefficient : corner_coefficient[1];
 
 // Port 0 is free for an item that reads nothing.
@@ -1136,19 +1145,22 @@ assign lane_need_left = c4_need_left;
 assign lane_need_right = c4_need_right;
 
 // DETECTIONS
-// A branch's detections leave in lane order once the FIFO has shown room for all four.
-reg [3:0] emit_mask;
+// A branch's detections leave in lane order once the FIFO has shown room for a whole group.
+reg [LANES-1:0] emit_mask;
 reg [1:0] emit_pose;
 reg [10:0] emit_column;
 reg [9:0] emit_row;
-reg [1:0] emit_lane;
+reg [LANE_BITS-1:0] emit_lane;
+integer emit_index;
 
 wire emit_go = emit_active & (emit_started | room);
-wire [3:0] emit_lowest = emit_mask & (~emit_mask + 4'd1);
-wire [3:0] emit_rest = emit_mask & ~emit_lowest;
+wire [LANES-1:0] emit_lowest = emit_mask & (~emit_mask + FIRST_LANE);
+wire [LANES-1:0] emit_rest = emit_mask & ~emit_lowest;
 
 always @(*) begin
-    emit_lane = {emit_lowest[3] | emit_lowest[2], emit_lowest[3] | emit_lowest[1]};
+    emit_lane = {LANE_BITS{1'b0}};
+    for (emit_index = 1; emit_index < LANES; emit_index = emit_index + 1)
+        emit_lane = emit_lane | (emit_index[LANE_BITS-1:0] & {LANE_BITS{emit_lowest[emit_index]}});
 end
 
 always @(posedge clk or negedge rst_n) begin
@@ -1164,8 +1176,8 @@ always @(posedge clk or negedge rst_n) begin
             emit_active <= 1'b1;
             emit_started <= 1'b0;
         end else if (emit_go) begin
-            emit_active <= emit_rest != 4'd0;
-            emit_started <= emit_rest != 4'd0;
+            emit_active <= emit_rest != NO_LANES;
+            emit_started <= emit_rest != NO_LANES;
         end
     end
 end
@@ -1180,7 +1192,7 @@ always @(posedge clk) begin
         emit_mask <= emit_rest;
     end
     if (emit_go)
-        push_data <= {lane_score[21*emit_lane +: 21], emit_pose, tile_scale, emit_row, emit_column + {9'd0, emit_lane}};
+        push_data <= {lane_score[21*emit_lane +: 21], emit_pose, tile_scale, emit_row, emit_column + {{11-LANE_BITS{1'b0}}, emit_lane}};
 end
 
 // THROUGHPUT COUNT

@@ -1,5 +1,7 @@
 // Window normalization from column sums of pixels and of their squares.
-module fde_variance (
+module fde_variance #(
+    parameter LANES = 4
+) (
     input clk,
     input rst_n,
     input test_mode,
@@ -18,7 +20,7 @@ module fde_variance (
     input variance_grant,
     input [31:0] variance_pixels,
     output norms_ready,
-    output [63:0] norms,
+    output [16*LANES-1:0] norms,
     input norms_take
 );
 
@@ -157,6 +159,7 @@ reg [2:0] sqrt_count;
 reg norms_valid;
 wire radicand_start;
 wire sqrt_start;
+wire norms_release;
 
 wire [831:0] column_sums;       // 64 x 13 bits
 wire [1343:0] column_squares;   // 64 x 21 bits
@@ -625,13 +628,61 @@ always @(posedge clk or negedge rst_n) begin
 
         if (sqrt_last) begin
             norms_valid <= 1'b1;
-        end else if (norms_take) begin
+        end else if (norms_release) begin
             norms_valid <= 1'b0;
         end
     end
 end
 
 assign norms_ready = norms_valid;
+
+// NORM HAND-OVER
+// Two lanes take the four norms of a block in two groups, but the row's last block has only its
+// lower half on the tile when window 2 does not fit, and is released after that half.
+wire [63:0] roots;
+
+generate
+    if (LANES == 4) begin : g_whole
+        assign norms_release = norms_take;
+        assign norms = roots;
+    end else begin : g_halves
+        reg last_upper;             // the last block's windows 2 and 3 lie on the tile
+        reg block_last_group;       // the block handed over is the row's last
+        reg window_last_group;
+        reg radicand_last_group;
+        reg norms_last_group;
+        reg upper;
+
+        always @(posedge clk) begin
+            if (tile_start) begin
+                last_upper <= width_past_window[1];
+            end
+            block_last_group <= sum_group == last_group;
+            if (block_last) begin
+                window_last_group <= block_last_group;
+            end
+            if (radicand_start) begin
+                radicand_last_group <= window_last_group;
+            end
+            if (sqrt_start) begin
+                norms_last_group <= radicand_last_group;
+            end
+        end
+
+        assign norms_release = norms_take && (upper || (norms_last_group && !last_upper));
+        assign norms = upper ? roots[63:32] : roots[31:0];
+
+        always @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                upper <= 1'b0;
+            end else if (restart || norms_release) begin
+                upper <= 1'b0;
+            end else if (norms_take) begin
+                upper <= 1'b1;
+            end
+        end
+    end
+endgenerate
 
 // SQUARE ROOTS
 // Two root bits a cycle in radix 4. With root r and remainder R the next
@@ -710,7 +761,7 @@ generate
             end
         end
 
-        assign norms[16*lane +: 16] = root;
+        assign roots[16*lane +: 16] = root;
     end
 endgenerate
 

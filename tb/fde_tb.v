@@ -53,6 +53,17 @@ module fde_tb;
   localparam integer SINK_STRETCH = 2;
   localparam integer SINK_HOLD    = 3;
 
+  // LANE COUNT
+  // The bench follows the RTL's default unless the build defines FDE_LANES, which then also
+  // reaches the DUT (make bench-lanes). Expected detections and counts differ by lane count.
+`ifdef FDE_LANES
+  localparam integer LANES = `FDE_LANES;
+`define FDE_PARAMETERS #(.LANES(`FDE_LANES))
+`else
+  localparam integer LANES = 4;
+`define FDE_PARAMETERS
+`endif
+
   // DEVICE UNDER TEST
   // Every input changes 1 ns after the clock edge that launches it, so that no flop,
   // gated or not, can take the new value on that same edge.
@@ -79,7 +90,7 @@ module fde_tb;
   reg  [7:0]  scan_in = 8'd0;
   wire [7:0]  scan_out;
 
-  fde dut (
+  fde `FDE_PARAMETERS dut (
     .clk       (clk),
     .rst_n     (rst_n),
     .pix_valid (pix_valid),
@@ -205,25 +216,29 @@ module fde_tb;
 
   task automatic load_case(input string name);
     string     folder;
+    string     expect_name;
+    string     counts_name;
     integer    i;
     integer    tile;
     reg [31:0] total;
 
     folder = {"tests/cases/", name, "/"};
+    expect_name = $sformatf("expect_lanes%0d.hex", LANES);
+    counts_name = $sformatf("counts_lanes%0d.hex", LANES);
     for (i = 0; i < MAX_BEATS; i = i + 1) stream[i] = '1;
     for (i = 0; i < MAX_WRITES; i = i + 1) cascade[i] = '1;
     for (i = 0; i < MAX_DETECTIONS; i = i + 1) expected[i] = '1;
     for (i = 0; i < MAX_TILES + 4; i = i + 1) counts[i] = i < 4 ? 32'd0 : '1;
-    $readmemh({folder, "counts.hex"}, counts);
+    $readmemh({folder, counts_name}, counts);
     $readmemh({folder, "stream.hex"}, stream);
     $readmemh({folder, "cascade.hex"}, cascade);
-    $readmemh({folder, "expect.hex"}, expected);
+    $readmemh({folder, expect_name}, expected);
     beat_count = counts[0];
     write_count = counts[1];
     detection_count = counts[2];
     evaluation_count = counts[3];
 
-    // file lengths against counts.hex
+    // file lengths against the counts
     if (beat_count == 0 || beat_count > MAX_BEATS || write_count > MAX_WRITES ||
         detection_count > MAX_DETECTIONS) begin
       fail({"case ", name, " is missing or too large"});
@@ -231,13 +246,13 @@ module fde_tb;
     end
     if (stream[beat_count-1][35:34] != 2'b00 ||
         (beat_count < MAX_BEATS && stream[beat_count][35:34] != 2'b11))
-      fail({"stream.hex of ", name, " does not hold the beat count of counts.hex"});
+      fail({"stream.hex of ", name, " does not hold the beat count of ", counts_name});
     if ((write_count > 0 && cascade[write_count-1][43]) ||
         (write_count < MAX_WRITES && !cascade[write_count][43]))
-      fail({"cascade.hex of ", name, " does not hold the write count of counts.hex"});
+      fail({"cascade.hex of ", name, " does not hold the write count of ", counts_name});
     if ((detection_count > 0 && expected[detection_count-1][26:25] == 2'd3) ||
         (detection_count < MAX_DETECTIONS && expected[detection_count][26:25] != 2'd3))
-      fail({"expect.hex of ", name, " does not hold the detection count of counts.hex"});
+      fail({expect_name, " of ", name, " does not hold the detection count of ", counts_name});
 
     // tiles
     tile_count = 0;
@@ -253,7 +268,7 @@ module fde_tb;
     for (i = 0; i < tile_count; i = i + 1)
       total = total + counts[4+i];
     if (total != evaluation_count || (tile_count < MAX_TILES && counts[4+tile_count] != '1))
-      fail({"counts.hex of ", name, " does not give the evaluations of each tile"});
+      fail({counts_name, " of ", name, " does not give the evaluations of each tile"});
 
     // expected detections of each tile, in stream order
     tile = 0;
@@ -263,7 +278,7 @@ module fde_tb;
         tile = tile + 1;
       end
       if (!fits_tile(expected[i], tile))
-        fail($sformatf("expect.hex line %0d fits no tile: %s", i, describe(expected[i])));
+        fail($sformatf("%s line %0d fits no tile: %s", expect_name, i, describe(expected[i])));
     end
     for (i = tile; i < tile_count; i = i + 1)
       tile_end_detection[i] = detection_count;
@@ -307,7 +322,7 @@ module fde_tb;
   end
 
   // DETECTION CHECKER
-  integer    det_index = 0;              // next line of expect.hex
+  integer    det_index = 0;              // next expected detection
   integer    det_taken = 0;
   reg        det_blocked = 1'b0;         // no detection may be offered
   reg        det_waiting = 1'b0;
@@ -656,7 +671,9 @@ module fde_tb;
     if (busy < evaluations || busy > idle_cycle - first_header_cycle)
       fail($sformatf("BUSY_CYCLES %0d outside %0d to %0d", busy, evaluations,
                      idle_cycle - first_header_cycle));
-    $display("FIGURE classifier_cycles %0.2f", real'(busy) / real'(evaluations));
+    // An evaluation covers a group of LANES windows, and the figure is per four windows.
+    $display("FIGURE classifier_cycles %0.2f", 4.0 * real'(busy) / (real'(LANES) * real'(evaluations)));
+    $display("cycles per evaluation of %0d windows %0.2f", LANES, real'(busy) / real'(evaluations));
     $display("port-level cycles per evaluation %0.2f (%0d clk cycles from the first header to the last detection, %0d evaluations)",
              real'(last_detection_cycle - first_header_cycle) / real'(evaluations),
              last_detection_cycle - first_header_cycle, evaluations);
@@ -1068,7 +1085,7 @@ module fde_tb;
     stopped_group = -1;
     for (i = 0; i < det_taken && i < MAX_DETECTIONS; i = i + 1)
       if (taken_cycle[i] > settle) begin
-        group = {taken_log[i][20:11], 11'(taken_log[i][10:0] - header[14:4]) >> 2};
+        group = {taken_log[i][20:11], 11'(11'(taken_log[i][10:0] - header[14:4]) / LANES)};
         if (stopped_group < 0)
           stopped_group = 32'(group);
         else if (group != stopped_group[20:0])

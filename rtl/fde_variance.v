@@ -159,7 +159,7 @@ reg [2:0] sqrt_count;
 reg norms_valid;
 wire radicand_start;
 wire sqrt_start;
-wire norms_release;
+wire sqrt_final;                // the square roots take the block's last radicands
 
 wire [831:0] column_sums;       // 64 x 13 bits
 wire [1343:0] column_squares;   // 64 x 21 bits
@@ -568,10 +568,10 @@ generate
 endgenerate
 
 // RADICAND AND SQUARE ROOT CONTROL
-// The radicand stage may start in the cycle a square root takes the
+// The radicand stage may start in the cycle the square roots take the last
 // radicands, since its first radicand write comes three cycles later.
 assign sqrt_start = radicand_full && !norms_valid && !sqrt_busy;
-assign radicand_start = window_full && !radicand_busy && (!radicand_full || sqrt_start);
+assign radicand_start = window_full && !radicand_busy && (!radicand_full || (sqrt_start && sqrt_final));
 wire sqrt_last = sqrt_busy && sqrt_count == 3'd7;
 
 always @(posedge clk or negedge rst_n) begin
@@ -612,7 +612,7 @@ always @(posedge clk or negedge rst_n) begin
 
         if (radicand_count == 4'd9) begin
             radicand_full <= 1'b1;
-        end else if (sqrt_start) begin
+        end else if (sqrt_start && sqrt_final) begin
             radicand_full <= 1'b0;
         end
 
@@ -628,7 +628,7 @@ always @(posedge clk or negedge rst_n) begin
 
         if (sqrt_last) begin
             norms_valid <= 1'b1;
-        end else if (norms_release) begin
+        end else if (norms_take) begin
             norms_valid <= 1'b0;
         end
     end
@@ -636,22 +636,22 @@ end
 
 assign norms_ready = norms_valid;
 
-// NORM HAND-OVER
-// Two lanes take the four norms of a block in two groups, but the row's last block has only its
-// lower half on the tile when window 2 does not fit, and is released after that half.
-wire [63:0] roots;
+// SQUARE ROOT PASSES
+// With two lanes, two square-root units take the radicands of windows 0 and
+// 1 of a block, then those of windows 2 and 3, one pass for each group. The
+// row's last block skips its second pass when window 2 lies beyond W - 20.
+wire [32*LANES-1:0] pass_radicands;
 
 generate
-    if (LANES == 4) begin : g_whole
-        assign norms_release = norms_take;
-        assign norms = roots;
-    end else begin : g_halves
-        reg last_upper;             // the last block's windows 2 and 3 lie on the tile
+    if (LANES == 4) begin : g_one_pass
+        assign pass_radicands = radicands;
+        assign sqrt_final = 1'b1;
+    end else begin : g_two_passes
+        reg last_upper;             // the last block's window 2 lies on the tile
         reg block_last_group;       // the block handed over is the row's last
         reg window_last_group;
         reg radicand_last_group;
-        reg norms_last_group;
-        reg upper;
+        reg second;
 
         always @(posedge clk) begin
             if (tile_start) begin
@@ -664,23 +664,20 @@ generate
             if (radicand_start) begin
                 radicand_last_group <= window_last_group;
             end
-            if (sqrt_start) begin
-                norms_last_group <= radicand_last_group;
-            end
         end
-
-        assign norms_release = norms_take && (upper || (norms_last_group && !last_upper));
-        assign norms = upper ? roots[63:32] : roots[31:0];
 
         always @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
-                upper <= 1'b0;
-            end else if (restart || norms_release) begin
-                upper <= 1'b0;
-            end else if (norms_take) begin
-                upper <= 1'b1;
+                second <= 1'b0;
+            end else if (restart) begin
+                second <= 1'b0;
+            end else if (sqrt_start) begin
+                second <= !sqrt_final;
             end
         end
+
+        assign pass_radicands = second ? radicands[127:64] : radicands[63:0];
+        assign sqrt_final = second || (radicand_last_group && !last_upper);
     end
 endgenerate
 
@@ -692,7 +689,7 @@ endgenerate
 // first digit comes from the top four radicand bits alone. Before the last
 // digit r is below 2^14 and R at most 2 r, so the trials need 19 bits.
 generate
-    for (lane = 0; lane < 4; lane = lane + 1) begin : g_root
+    for (lane = 0; lane < LANES; lane = lane + 1) begin : g_root
         reg [27:0] shifted;
         reg [14:0] remainder;
         reg [15:0] root;
@@ -700,7 +697,7 @@ generate
         reg [15:0] triple_less;         // t - 1
         reg [15:0] triple_more;         // t + 1
         reg flat;
-        wire [31:0] radicand = radicands[32*lane +: 32];
+        wire [31:0] radicand = pass_radicands[32*lane +: 32];
         wire [3:0] top = radicand[31:28];
         wire [1:0] first_digit = top >= 4'd9 ? 2'd3 : top >= 4'd4 ? 2'd2 : {1'b0, top != 4'd0};
         wire [3:0] first_square = {first_digit == 2'd3, first_digit == 2'd2, 1'b0, first_digit[0]};
@@ -761,7 +758,7 @@ generate
             end
         end
 
-        assign roots[16*lane +: 16] = root;
+        assign norms[16*lane +: 16] = root;
     end
 endgenerate
 

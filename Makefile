@@ -250,9 +250,13 @@ signoff: gds
 check-floorplan-placed: global-place
 	FLOORPLAN_DB=$(BUILD)/global_place.odb FLOORPLAN_STAGE=global $(OPENROAD) scripts/check_floorplan.tcl
 
-# The function checks and the flow run side by side, about 20 minutes together
+# The function checks and the flow run side by side, about 20 minutes together;
+# the bench also runs once at the lane count that is not the default
+CI_LANES ?= 4
+
 ci:
 	$(MAKE) model-check four-state four-state-bad scan-shift-bad
+	$(MAKE) bench-lanes LANES=$(CI_LANES)
 	$(MAKE) -j2 signoff-function ci-layout
 
 ci-layout: signoff-early check-floorplan-placed check-floorplan-bad

@@ -321,13 +321,15 @@ counted. Both counters are readable registers, and the workload run of the
 testbench prints the figure.
 
 The norms of the next group are computed while the current group runs, in
-four parallel square-root units, one for each window of a block of four
-columns. With two lanes, the four norms of a block serve two groups, and the
-last block of a row serves one when window ``4k + 2`` lies beyond ``W - 20``.
-The variance unit's budget is four norms in the time of the shortest group
-that the cascade allows (one first-stage classifier at 5 cycles plus a stage
-boundary of 6), and its port-0 reads for the row update are spread over the
-groups of the row.
+one square-root unit for each lane. The variance unit sums the windows of a
+block of four columns together. With four lanes the units take the block's
+four radicands at once. With two lanes they take windows 0 and 1 and then
+windows 2 and 3, one pass for each group, and the last block of a row has
+one pass when its window 2 lies beyond ``W - 20``. The variance unit's
+budget is ``LANES`` norms in the time of the shortest group that the cascade
+allows (one first-stage classifier at 5 cycles plus a stage boundary of 6),
+and its port-0 reads for the row update are spread over the groups of the
+row.
 
 Detection control
 -----------------

@@ -215,7 +215,7 @@ table.
 Groups and lockstep
 -------------------
 
-The lanes evaluate ``LANES`` adjacent windows together, ``LANES`` = 4 in this
+The lanes evaluate ``LANES`` adjacent windows together, ``LANES`` = 2 in this
 revision. A group is the windows ``x0 = LANES g`` to ``LANES g + LANES - 1``
 of one window row ``y0``, for ``g = 0`` to ``(W - 20) div LANES``. A lane
 whose window has ``x0 > W - 20`` starts dead, so the last group of a row may

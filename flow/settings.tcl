@@ -15,7 +15,7 @@ set sdc_shift constraints/fde_shift.sdc
 
 # SYNTHESIS
 set rtl_list rtl/files.f
-set lanes 4
+set lanes 2
 if {[info exists ::env(LANES)] && $::env(LANES) ne ""} { set lanes $::env(LANES) }
 set abc_delay_ps 12000
 set adder_map +/choices/kogge-stone.v  ;# parallel-prefix carries, shipped with Yosys

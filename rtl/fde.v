@@ -1,6 +1,6 @@
 // Face detection engine: integral images, window norms and a cascade of Haar-like classifiers over a group of adjacent windows at a time.
 module fde #(
-    parameter LANES = 4
+    parameter LANES = 2
 ) (
     input clk,
     input rst_n,

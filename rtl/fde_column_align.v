@@ -1,6 +1,6 @@
 // Rotates the four bank words of each fetch onto the lanes and forces the corners outside the tile to zero.
 module fde_column_align #(
-    parameter LANES = 4
+    parameter LANES = 2
 ) (
     input clk,
     input issue_tilted,

@@ -1,6 +1,6 @@
 // Runs the cascade over the groups of each tile and issues the corner fetches of every classifier.
 module fde_sequencer #(
-    parameter LANES = 4
+    parameter LANES = 2
 ) (
     input clk,
     input rst_n,

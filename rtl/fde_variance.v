@@ -1,6 +1,6 @@
 // Window normalization from column sums of pixels and of their squares.
 module fde_variance #(
-    parameter LANES = 4
+    parameter LANES = 2
 ) (
     input clk,
     input rst_n,

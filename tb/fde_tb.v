@@ -60,7 +60,7 @@ module fde_tb;
   localparam integer LANES = `FDE_LANES;
 `define FDE_PARAMETERS #(.LANES(`FDE_LANES))
 `else
-  localparam integer LANES = 4;
+  localparam integer LANES = 2;
 `define FDE_PARAMETERS
 `endif
 

@@ -109,6 +109,32 @@ windows. ``LANES`` is therefore 2 from the commit after this record, in the
 RTL, flow/settings.tcl, the model and the bench. Four lanes keep building
 and are run by ``make bench-lanes LANES=4``.
 
+Function checks at two lanes
+----------------------------
+
+Commit 854bb1b, ``signoff run signoff/fde.toml --only
+lock,design,bench,coverage,mutants -j 4``::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  bench        15 of 15 items passed, 85 s
+   PASS  coverage     3 of 3 items passed, 92 s
+   PASS  mutants      2 of 2 items passed, 343 s
+   figures: bench_classifier_cycles=9.62
+
+Coverage reached 1,147 of 1,149 lines and 617 of 623 branches. Mutants: 28
+of 30 caught over all modules, and 17 of 20 in control logic (one more
+proved equivalent). Survivors 9, 18, 97 and 98 are the ones listed in
+"Function checks at the RTL freeze" (there 9, 18, 96 and 97). The new
+survivor 99 inverts ``emit_rest != NO_LANES`` in the logic of
+``emit_started``. With two lanes a branch's second detection is decided
+one cycle after its first, before the registered room flag can see the
+first push, so ``emit_started`` changes no output and no test can catch
+the mutant. At four lanes the same mutant fails the ``boundary`` run.
+
+``make model-check four-state four-state-bad`` passes at two lanes, and
+``make bench-lanes LANES=4`` passes the workload at 4.68 cycles.
+
 Not done or not checked
 -----------------------
 

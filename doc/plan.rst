@@ -1,15 +1,15 @@
 Face detection engine: specification
 ====================================
 
-The engine ``fde`` finds upright faces and faces rolled by 45 degrees in
-20x20 windows of an image pyramid. The scaler to the north streams each
-pyramid level as vertical tiles of 64 columns, four 8-bit pixels a beat. The
-engine builds the upright and tilted integral images of a rolling band of 32
-rows, computes the normalization of every window, and runs a boosted cascade
-of Haar-like weak classifiers over a group of adjacent windows at a time. A shared
-trunk of stages is followed by three pose branches, and each window that
-passes a branch leaves as one 48-bit detection towards the CPU subsystem to
-the south. The CPU loads the cascade and reads status through a 32-bit
+The engine ``fde`` finds upright faces and faces rolled by 45 degrees in 20x20
+windows of an image pyramid. The scaler to the north streams each pyramid
+level as vertical tiles of 64 columns, four 8-bit pixels a beat. The engine
+builds the upright and tilted integral images of a rolling band of 32 rows,
+computes the normalization of every window, and runs a boosted cascade of
+Haar-like weak classifiers over a group of adjacent windows at a time. A
+shared trunk of stages is followed by three pose branches, and each window
+that passes a branch leaves as one 48-bit detection towards the CPU subsystem
+to the south. The CPU loads the cascade and reads status through a 32-bit
 request/acknowledge register port on its own clock.
 
 The method follows *An Energy-Efficient, Fast FPGA Hardware Architecture for

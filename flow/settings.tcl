@@ -15,7 +15,8 @@ set sdc_shift constraints/fde_shift.sdc
 
 # SYNTHESIS
 set rtl_list rtl/files.f
-set lanes 4
+set lanes 2
+if {[info exists ::env(LANES)] && $::env(LANES) ne ""} { set lanes $::env(LANES) }
 # ABC maps for area once a path meets its delay target. With the full period
 # as the target, the lanes' feature sum came out at 10.3 ns before any wire;
 # at 8 ns it is 8.7 ns, for 5% more lane area. Below 8 ns ABC finds nothing

@@ -79,14 +79,12 @@ puts "SRAM outputs: [llength $held] cells held beside their pins, $buffered of t
 
 # GLOBAL PLACEMENT
 # Timing-driven placement is kept only if it converges. Otherwise the stage
-# falls back to wirelength-driven placement and says so. The timing passes
-# run at 35% and 20% overflow: with the logic spread over the whole core,
-# the stock first pass at 64% overflow repaired nets that were still
-# hundreds of microns long and had not finished after 17 minutes.
-# The scan enable reaches every flop. Buffering it inside the timing passes
-# rebuilt its Steiner tree of 11,920 pins after each buffer, so it is left
-# alone here and buffered in the placement stage once the chains exist.
-set_dont_touch [get_nets scan_en]
+# falls back to wirelength-driven placement and says so. It is off for now
+# (timing_driven in flow/settings.tcl): with the logic spread over the whole
+# core, its first repair pass had not finished after 17 minutes at the stock
+# 64% overflow, nor after 10 minutes at 35%, and the placement stage repairs
+# the legalized design anyway. Stack samples showed both passes in
+# repair_design, rebuilding Steiner trees net after net.
 set options [list -density $place_density -pad_left $place_pad -pad_right $place_pad]
 if {$timing_driven && [catch {global_placement -timing_driven -timing_driven_net_reweight_overflow {35 20} {*}$options} message]} {
     puts "timing-driven global placement failed ($message), placing for wirelength"
@@ -96,7 +94,6 @@ if {$timing_driven && [catch {global_placement -timing_driven -timing_driven_net
 }
 
 foreach inst $held { $inst setPlacementStatus PLACED }
-unset_dont_touch [get_nets scan_en]
 
 check_constraints global_place
 write_db $build/global_place.odb

@@ -101,7 +101,7 @@ set clock_layer met3
 # PLACEMENT
 set place_density 0.55
 set place_pad 1                      ;# sites each side
-set timing_driven 1
+set timing_driven 0                  ;# see flow/global_place.tcl
 set setup_margin 0.3                 ;# ns, see the tree and routing margins
 set sram_driver sky130_fd_sc_hd__buf_8
 set sram_driver_reach 20.0           ;# um from an SRAM address or mask pin to its driver

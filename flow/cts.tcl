@@ -177,7 +177,11 @@ foreach port {clk reg_clk} {
     puts "$port: port buffer at $x $y"
 }
 
-repair_clock_nets
+# The root buffers stand at the sinks' centre, about 700 um from the clock
+# pin. Left to the default, the port buffer drove that wire alone (0.58 pF,
+# 1.9 ns to the root at ss on the spread floorplan), so clock wires are
+# buffered at the tree's own buffer distance.
+repair_clock_nets -max_wire_length $clock_buffer_distance
 detailed_placement
 connect_supplies
 

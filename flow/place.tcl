@@ -20,8 +20,11 @@ buffer_ports -inputs -outputs -buffer_cell sky130_fd_sc_hd__buf_4
 
 # REPAIR
 # Both corners are loaded, so slew, capacitance and fanout are repaired at
-# ss and ff together with the run-time SRAM view.
-repair_design
+# ss and ff together with the run-time SRAM view. Gain-based buffering goes
+# first: without it the repair of the spread placement rebuilt Steiner trees
+# net by net and had not finished after 8 minutes; with it the repair takes
+# about 80 s.
+repair_design -buffer_gain $repair_buffer_gain
 connect_supplies
 
 # SETUP

@@ -35,10 +35,13 @@ set dont_use {
 }
 
 # FLOORPLAN
-# Ten SRAMs cover 2.845 mm2 and the cells with taps about 0.56 mm2. At 46%
-# utilization that asks for 7.4 mm2, which at about 4:1 is 5,440 x 1,360 um.
-set die_width 5440.0
-set die_height 1360.0
+# The outline holds the SRAMs and the placed cells with taps of the chosen
+# lane count at 46% utilization, about 4:1. Run r09-l2 (two lanes) placed
+# 0.512 mm2 of cells with 0.071 mm2 of taps, and the ten SRAMs cover
+# 2.845 mm2, so the core needs 7.45 mm2: 5,461 x 1,365 um, and the die is
+# 5,472 x 1,376 um with two rows of margin.
+set die_width 5472.0
+set die_height 1376.0
 set core_margin 5.44                 ;# two rows
 set site unithd
 set row_height 2.72
@@ -103,6 +106,7 @@ set place_density 0.55
 set place_pad 1                      ;# sites each side
 set timing_driven 0                  ;# see flow/global_place.tcl
 set setup_margin 0.3                 ;# ns, see the tree and routing margins
+set repair_buffer_gain 4.0
 set sram_driver sky130_fd_sc_hd__buf_8
 set sram_driver_reach 20.0           ;# um from an SRAM address or mask pin to its driver
 set sram_output_buffer sky130_fd_sc_hd__buf_2

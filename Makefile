@@ -228,6 +228,59 @@ ci:
 
 ci-layout: signoff-early check-floorplan-placed check-floorplan-bad
 
+# HAND-OFF
+# Views of the base revision and of the automotive ECO revision, each from
+# its own routed database. The inputs are variables, so that views can be
+# written from another build folder.
+.PHONY: handoff
+
+HANDOFF := build/handoff
+HANDOFF_THREADS ?= 2
+export HANDOFF_THREADS
+
+BASE_ODB ?= $(BUILD)/final.odb
+BASE_NETLIST ?= $(BUILD)/final.v
+BASE_DEF ?= $(BUILD)/final.def
+BASE_GDS ?= $(BUILD)/final.gds
+BASE_FUNC_SDC ?= constraints/fde_func.sdc
+BASE_SHIFT_SDC ?= constraints/fde_shift.sdc
+
+ECO_ODB ?= $(BUILD)/eco/fde_eco.odb
+ECO_NETLIST ?= $(BUILD)/eco/fde_eco.v
+ECO_DEF ?= $(BUILD)/eco/fde_eco.def
+ECO_GDS ?= $(BUILD)/eco/fde_eco.gds
+ECO_FUNC_SDC ?= constraints/fde_eco_func.sdc
+ECO_SHIFT_SDC ?= constraints/fde_eco_shift.sdc
+
+HANDOFF_SCRIPTS = flow/handoff_views.tcl $(BACK)
+
+# One OpenROAD session writes the layout views and the parasitics, one
+# each mode's SDC and one each corner's model
+define handoff_views
+	@$(STAGE) handoff_$(1)_views $(HANDOFF)/$(1)/fde.ff.spef \
+	    "$(HANDOFF_SCRIPTS) $($(2)_ODB) $($(2)_NETLIST) $($(2)_GDS)" \
+	    env HANDOFF_STEP=views HANDOFF_DB=$($(2)_ODB) HANDOFF_OUT=$(HANDOFF)/$(1) \
+	        HANDOFF_NETLIST=$($(2)_NETLIST) HANDOFF_GDS=$($(2)_GDS) $(OPENROAD) flow/handoff_views.tcl
+	@$(STAGE) handoff_$(1)_func $(HANDOFF)/$(1)/fde.func.sdc \
+	    "$(HANDOFF_SCRIPTS) $($(2)_ODB) $($(2)_FUNC_SDC) $(foreach corner,ss tt ff,$(HANDOFF)/$(1)/fde.$(corner).spef)" \
+	    env HANDOFF_STEP=sdc MODE=func HANDOFF_SDC=$($(2)_FUNC_SDC) HANDOFF_DB=$($(2)_ODB) HANDOFF_OUT=$(HANDOFF)/$(1) \
+	        $(OPENROAD) flow/handoff_views.tcl
+	@$(STAGE) handoff_$(1)_shift $(HANDOFF)/$(1)/fde.shift.sdc \
+	    "$(HANDOFF_SCRIPTS) $($(2)_ODB) $($(2)_SHIFT_SDC) $(foreach corner,ss tt ff,$(HANDOFF)/$(1)/fde.$(corner).spef)" \
+	    env HANDOFF_STEP=sdc MODE=shift HANDOFF_SDC=$($(2)_SHIFT_SDC) HANDOFF_DB=$($(2)_ODB) HANDOFF_OUT=$(HANDOFF)/$(1) \
+	        $(OPENROAD) flow/handoff_views.tcl
+	@for corner in ss tt ff; do \
+	    $(STAGE) handoff_$(1)_$$corner $(HANDOFF)/$(1)/fde.$$corner.lib \
+	        "$(HANDOFF_SCRIPTS) $($(2)_ODB) $(HANDOFF)/$(1)/fde.func.sdc $(HANDOFF)/$(1)/fde.$$corner.spef" \
+	        env HANDOFF_STEP=model CORNER=$$corner HANDOFF_DB=$($(2)_ODB) HANDOFF_OUT=$(HANDOFF)/$(1) \
+	            $(OPENROAD) flow/handoff_views.tcl || exit 1; \
+	done
+endef
+
+handoff: gds eco
+	$(call handoff_views,base,BASE)
+	$(call handoff_views,eco,ECO)
+
 # HOUSEKEEPING
 .PHONY: clean-flow
 

@@ -232,7 +232,7 @@ ci-layout: signoff-early check-floorplan-placed check-floorplan-bad
 # Views of the base revision and of the automotive ECO revision, each from
 # its own routed database. The inputs are variables, so that views can be
 # written from another build folder.
-.PHONY: handoff
+.PHONY: handoff check-views check-views-bad
 
 HANDOFF := build/handoff
 HANDOFF_THREADS ?= 2
@@ -280,6 +280,42 @@ endef
 handoff: gds eco
 	$(call handoff_views,base,BASE)
 	$(call handoff_views,eco,ECO)
+
+CHECK_VIEWS = $(KLAYOUT_PYTHON) scripts/check_views.py
+
+check-views: handoff
+	@failed=0; \
+	$(CHECK_VIEWS) $(HANDOFF)/base $(BASE_DEF) || failed=1; \
+	$(CHECK_VIEWS) $(HANDOFF)/eco $(ECO_DEF) || failed=1; \
+	exit $$failed
+
+# Each bad case links the base views but one, which it derives from the
+# real view, and passes only if the check fails on it for the expected reason
+define expect_views_failure
+	@rm -rf $(HANDOFF)/bad/$(1)
+	@mkdir -p $(HANDOFF)/bad/$(1)
+	@for view in $(HANDOFF)/base/*; do ln -s "$$(realpath $$view)" $(HANDOFF)/bad/$(1)/; done
+	@rm $(HANDOFF)/bad/$(1)/$(2)
+	@$(3) < $(HANDOFF)/base/$(2) > $(HANDOFF)/bad/$(1)/$(2) || true
+	@if cmp -s $(HANDOFF)/base/$(2) $(HANDOFF)/bad/$(1)/$(2); then \
+	    echo "$(1): the bad copy of $(2) is no different"; exit 1; \
+	fi
+	@if $(CHECK_VIEWS) $(HANDOFF)/bad/$(1) $(BASE_DEF) > $(HANDOFF)/bad/$(1).log 2>&1; then \
+	    echo "$(1): the view check passed a bad case"; exit 1; \
+	fi; \
+	grep -q '^FAIL $(4)' $(HANDOFF)/bad/$(1).log || \
+	    { echo "$(1): the check failed, but not on '$(4)'"; exit 1; }; \
+	echo "$(1): rejected, $$(grep -c '^FAIL' $(HANDOFF)/bad/$(1).log) failures"
+endef
+
+DROP_PIN = grep -v '^det_ready,'
+MOVE_PIN = sed 's/^reg_ack,output,south,/reg_ack,output,north,/'
+WRONG_SIZE = sed -E 's/^( *SIZE +)[0-9.]+/\15000/'
+
+check-views-bad: handoff
+	$(call expect_views_failure,pin_dropped,fde.pins.csv,$(DROP_PIN),pin order: pins and directions)
+	$(call expect_views_failure,pin_moved,fde.pins.csv,$(MOVE_PIN),pin order: sides)
+	$(call expect_views_failure,lef_size,fde.lef,$(WRONG_SIZE),LEF SIZE equals the DEF die area)
 
 # HOUSEKEEPING
 .PHONY: clean-flow

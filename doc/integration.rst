@@ -1,0 +1,237 @@
+Face detection engine: integration
+==================================
+
+``fde`` is delivered to the SoC as a hard block of 5,440 x 1,360 um in
+sky130hd, flat, with its ten sky130_sram_2kbyte_1rw1r_32x512_8 macros
+inside. It sits between the scaler to the north and the CPU subsystem to
+the south. Its ports, streams and registers are given in the interface
+specification, and its function in the specification.
+
+Placement and pins
+------------------
+
+The block is placed in R0, with the pixel pins facing the scaler to the
+north and the others facing the CPU subsystem to the south. Its met5
+straps then run east to west, in line with the SoC's. The abstract blocks
+every layer from li1 to met5 over the whole outline, so the SoC routes
+nothing across the block.
+
+Every signal pin is a met2 shape of 0.28 x 2.0 um on the die edge. The
+pixel stream is on the north edge at a pitch of 1.38 um. The other 151
+pins are on the south edge at a pitch of 2.30 um, with the register port to
+the west, the detections to the east, and the clock, reset, test and scan
+pins between them. The short edges carry no signal pins. The pin order
+(``fde.pins.csv``) gives the name, direction, side, layer, centre and
+interface of each pin.
+
+Clocks and crossings
+--------------------
+
+========  ==========  ========  ===============================================
+clock     func        shift     reaches
+========  ==========  ========  ===============================================
+clk       12.0 ns     40.0 ns   every register but the register domain's, the
+                                clock gates and the clock pins of the SRAMs
+reg_clk   40.0 ns     40.0 ns   the 85 flops of the register domain
+========  ==========  ========  ===============================================
+
+The two clocks are asynchronous, and the SoC may derive them from
+unrelated sources. Each clock port drives a single clkbuf_16 beside the
+pin, from which the block's own tree starts. Only the register port
+crosses between the domains:
+
+- the request and acknowledge levels pass through two-flop synchronizers
+- the address, write flag and write data are held in ``reg_clk`` flops
+  while the request is up, and the read data in ``clk`` flops while the
+  acknowledge is up, so the other side reads them only once they are stable
+
+The SDC bounds every crossing to 12 ns with ``set_max_delay
+-ignore_clock_latency`` and removes its hold check. The SoC needs no
+constraint of its own between the two clocks.
+
+The block's insertion delay is large, and the SoC tree must account for
+it. In the timing models the clock pins carry it as
+``min_clock_tree_path`` and ``max_clock_tree_path``, and a tree builder
+that reads these as the pin's latency balances the block against its
+neighbours. Run r08:
+
+========  ================  ================  ================
+clock     ss                tt                ff
+========  ================  ================  ================
+clk       4.72 to 5.80 ns   2.63 to 3.29 ns   1.72 to 2.14 ns
+reg_clk   0.86 to 0.87 ns   0.49 to 0.50 ns   0.33 to 0.34 ns
+========  ================  ================  ================
+
+Resets
+------
+
+``rst_n`` resets the core and ``reg_rst_n`` the register domain. Both are
+active low, asserted asynchronously and released through a two-flop
+synchronizer on the domain's own clock. The registers of a domain leave
+reset at the second rising edge of its clock after the pin rises, so
+``pix_ready`` rises no earlier than the third ``clk`` edge and ``reg_ack``
+no earlier than the third ``reg_clk`` edge. Either reset may be asserted
+alone.
+
+- A core reset clears ``CONTROL``, so the CPU must load the cascade again
+  and set ``LOADED`` before detection runs. For 16 ``clk`` cycles after its
+  release the core ignores register requests.
+- A register-domain reset leaves detection running.
+
+The SDC bounds the path from both pins to 12 ns and removes its hold
+check, so the SoC may assert and release them at any time, with no timing
+relation to either clock.
+
+Port budgets
+------------
+
+The port budgets count from the mean clock arrival at the block's
+registers, not from the clock pin. Our SDC finds, at every corner, the
+register whose clock arrival is nearest that mean (``at_mean_arrival``),
+and the hand-off SDC names that register's clock pin with
+``-reference_pin``. The SoC's launching and capturing registers must
+therefore be clocked at the block's mean arrival.
+
+====================================================  =========  ============  ========
+ports                                                 direction  func          shift
+====================================================  =========  ============  ========
+pix_valid, pix_data, pix_first, pix_last, det_ready   in         4.8 ns        4.8 ns
+pix_ready, det_valid, det_data                        out        5.4 ns        5.4 ns
+reg_req, reg_write, reg_addr, reg_wdata               in         20 ns         20 ns
+reg_ack, reg_rdata                                    out        20 ns         20 ns
+scan_in[6:0], scan_out[6:0] (clk)                     in, out    4.8, 5.4 ns   10 ns
+scan_in[7], scan_out[7] (reg_clk)                     in, out    4.8, 5.4 ns   10 ns
+====================================================  =========  ============  ========
+
+Each figure is the SDC's ``-max`` delay outside the block, the SoC's share
+of the period. For an input it runs from the launching edge to the pin, and
+for an output from the pin to the capturing edge. The ``-min`` delay is 0
+throughout. Every input is taken as driven by a
+sky130_fd_sc_hd__buf_4 and every output as loaded by 20 fF. The mean
+arrivals that the budgets counted from on run r08:
+
+========  =========  =========  =========  ==================================
+clock     ss         tt         ff         reference register
+========  =========  =========  =========  ==================================
+clk       5.222 ns   2.925 ns   1.913 ns   u_variance.g_block[9].squares[53]
+reg_clk   0.937 ns   0.533 ns   0.361 ns   u_regs.held_wdata[2]
+========  =========  =========  =========  ==================================
+
+The reference register is chosen again for every database, and the hand-off
+SDC names it in its first comment lines.
+
+Test mode and scan
+------------------
+
+``test_mode`` and ``scan_en`` are static and held low in normal operation.
+With ``test_mode`` high the clock gates are open and the reset
+synchronizers are bypassed, so the reset pins of the registers come from
+the ports. ``scan_en`` high shifts every chain.
+
+========  ========  ========================
+chain     clock     flops
+========  ========  ========================
+0 to 6    clk       1,666 or 1,667 each
+7         reg_clk   85
+========  ========  ========================
+
+No chain crosses a clock domain, and no chain ends on a synchronizer's
+first stage. Chains are stitched in placement order, so their order
+changes with every layout. In the shift mode both clocks run at 40 ns
+(25 MHz), and ``scan_in`` and ``scan_out`` have 10 ns outside the block,
+bits 0 to 6 against ``clk`` and bit 7 against ``reg_clk``. The shift mode
+has its own SDC, but no timing model.
+
+SRAM views
+----------
+
+The kit has only a typical view of the SRAM (TT, 1.8 V, 25 C). It is
+loaded at every corner, with a derate of 0.90 and 1.10 on its cells in
+place of the 0.95 and 1.05 of the standard cells. Every timing, power and
+IR figure that involves an SRAM is therefore an estimate, and so are the
+ss and ff timing models wherever a path starts or ends at an SRAM. The
+view limits the address and mask pins to a transition of 0.04 ns, which no
+kit cell meets. The flow drives each of them from a buf_8 within 20 um,
+which gives about 0.09 ns at ss.
+
+Power and IR drop
+-----------------
+
+The supplies are VPWR and VGND. The grid has met1 rails and met4 and met5
+straps of 1.6 um at a pitch of 27.2 um, joined to the met4 ring of each
+SRAM (vccd1 and vssd1). The block is fed at both ends of every met5 strap
+(x = 0.8 um and 5,439.2 um), where the SoC's met5 straps must continue
+into it. These feed points are the sources of our IR-drop analysis and
+the supply rows of the pin order (49 VPWR and 50 VGND straps).
+
+=========================  ==============================  =====
+figure                     value                           run
+=========================  ==============================  =====
+power at tt, workload run  154.3 mW, an estimate           r08
+SRAMs in it                106.4 mW                        r08
+clock network in it        18.0 mW                         r08
+static IR drop             1.16% on VPWR and on VGND       r08
+worst drop                 20.9 mV, beside the high        r08
+                           classifier SRAM
+=========================  ==============================  =====
+
+The block's target is 3% per rail. Our figure takes the feed points as
+ideal, so the SoC's own drop up to them adds to it.
+
+Revisions
+---------
+
+Two revisions are handed off.
+
+- The base revision is the flow's final database.
+- The automotive revision is made by the ECO stage (``make eco``) from the
+  base's routed database, so it keeps the base's outline, pins and grid.
+  Its SDC of each mode sets a hold uncertainty of 0.06 ns (base 0.04 ns)
+  and a maximum transition of 1.0 ns (base 1.5 ns), and its views are
+  written from those SDCs.
+
+Both revisions have the cell name ``fde``, so an SoC takes the views of one
+of them. No run of the automotive revision has been recorded yet.
+
+Views
+-----
+
+``make handoff`` writes the views of both revisions from their databases,
+and ``make check-views`` compares the views of each revision with each
+other: pins and directions, supplies, outline and top cell. ``make
+check-views-bad`` passes only if that check fails on a pin order with a pin
+dropped or moved to another edge, and on an abstract of the wrong size. The
+``fde.*`` files lie in ``build/handoff/base/`` and ``build/handoff/eco/``.
+
+==============================  =============================  ====================
+view                            file                           make target
+==============================  =============================  ====================
+layout                          fde.gds                        handoff
+abstract                        fde.lef                        handoff
+timing models, func mode        fde.ss.lib, fde.tt.lib,        handoff
+                                fde.ff.lib
+netlist without supply pins     fde.v                          handoff
+netlist with supply pins        fde.pg.v                       handoff
+parasitics                      fde.ss.spef, fde.tt.spef,      handoff
+                                fde.ff.spef
+constraints                     fde.func.sdc, fde.shift.sdc    handoff
+pin order                       fde.pins.csv                   handoff
+agreement of the views          printed                        check-views
+==============================  =============================  ====================
+
+- The timing models come from one OpenROAD session each, with that
+  corner's cells (ss_100C_1v60, tt_025C_1v80, ff_n40C_1v95), the SRAM's
+  typical view and that corner's parasitics. They are written from the
+  functional SDC without its driving cells, which the model would
+  otherwise count into every arc. They keep the SDC's derates, and
+  ``test_mode`` and ``scan_en`` have no arcs, because the SDC holds them
+  at 0.
+- The parasitics are extracted with the kit's OpenRCX rules, max at ss,
+  nom at tt and min at ff.
+- Each SDC stands alone. It sources no other file and gives the port
+  budgets as numbers against the reference register's clock pin.
+- The netlist without supply pins is the flow's own, without taps and
+  fill. The one with supply pins keeps taps and decap cells, which hold
+  devices, and leaves out plain fill.
+- The GDS is the flow's own stream, with the kit's cells and the SRAM's
+  layout.

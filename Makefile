@@ -311,11 +311,13 @@ endef
 DROP_PIN = grep -v '^det_ready,'
 MOVE_PIN = sed 's/^reg_ack,output,south,/reg_ack,output,north,/'
 WRONG_SIZE = sed -E 's/^( *SIZE +)[0-9.]+/\15000/'
+CUT_MODEL = head -n 200
 
 check-views-bad: handoff
 	$(call expect_views_failure,pin_dropped,fde.pins.csv,$(DROP_PIN),pin order: pins and directions)
 	$(call expect_views_failure,pin_moved,fde.pins.csv,$(MOVE_PIN),pin order: sides)
 	$(call expect_views_failure,lef_size,fde.lef,$(WRONG_SIZE),LEF SIZE equals the DEF die area)
+	$(call expect_views_failure,model_cut,fde.ff.lib,$(CUT_MODEL),Liberty ff)
 
 # HOUSEKEEPING
 .PHONY: clean-flow

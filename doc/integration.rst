@@ -200,7 +200,8 @@ Views
 and ``make check-views`` compares the views of each revision with each
 other: pins and directions, supplies, outline and top cell. ``make
 check-views-bad`` passes only if that check fails on a pin order with a pin
-dropped or moved to another edge, and on an abstract of the wrong size. The
+dropped or moved to another edge, on an abstract of the wrong size and on a
+truncated model. The
 ``fde.*`` files lie in ``build/handoff/base/`` and ``build/handoff/eco/``.
 
 ==============================  =============================  ====================

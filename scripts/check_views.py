@@ -119,7 +119,7 @@ def read_netlist(name):
     if not found:
         raise Failure(f"{path} has no module {DESIGN}")
     header = {word.strip() for word in found.group(1).split(",") if word.strip()}
-    for direction, msb, lsb, names in re.findall(r"\b(input|output|inout)\s*(?:\[(\d+):(\d+)\])?\s*([^;]+);",
+    for direction, msb, lsb, names in re.findall(r"\b(input|output|inout)\b\s*(?:\[(\d+):(\d+)\])?\s*([^;]+);",
                                                  body[found.end():]):
         for port in names.split(","):
             port = port.strip()
@@ -152,26 +152,33 @@ def liberty_groups(path):
         position += 1
         return token
 
+    def peek():
+        if position >= len(tokens):
+            raise Failure(f"{path} ends early")
+        return tokens[position]
+
     def body():
         statements = []
-        while tokens[position] != "}":
+        while peek() != "}":
             name = take()
-            if tokens[position] == ":":
+            if peek() == ":":
                 take(":")
                 value = []
-                while tokens[position] != ";":
+                while peek() != ";":
+                    if peek() in (":", "{", "}"):
+                        raise Failure(f"{path}: no ';' after the attribute {name}")
                     value.append(take())
                 take(";")
                 statements.append(("attribute", name, " ".join(value).strip('"'), None))
             else:
                 take("(")
                 arguments = []
-                while tokens[position] != ")":
+                while peek() != ")":
                     token = take()
                     if token != ",":
                         arguments.append(token.strip('"'))
                 take(")")
-                if tokens[position] == "{":
+                if peek() == "{":
                     take("{")
                     statements.append(("group", name, arguments, body()))
                     take("}")
@@ -182,7 +189,7 @@ def liberty_groups(path):
 
     take("library")
     take("(")
-    while tokens[position] != ")":
+    while peek() != ")":
         take()
     take(")")
     take("{")

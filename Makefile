@@ -277,6 +277,9 @@ define handoff_views
 	done
 endef
 
+# gds and eco run the flow up to both databases. To write views from
+# another build without running it, skip both with make's -o:
+#   make -o gds -o eco handoff BASE_ODB=... ECO_ODB=... (and the other inputs)
 handoff: gds eco
 	$(call handoff_views,base,BASE)
 	$(call handoff_views,eco,ECO)

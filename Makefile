@@ -261,6 +261,100 @@ ci:
 
 ci-layout: signoff-early check-floorplan-placed check-floorplan-bad
 
+# HAND-OFF
+# Views of the base revision and of the automotive ECO revision, each from
+# its own routed database. The inputs are variables, so that views can be
+# written from another build folder.
+.PHONY: handoff check-views check-views-bad
+
+HANDOFF := build/handoff
+HANDOFF_THREADS ?= 2
+export HANDOFF_THREADS
+
+BASE_ODB ?= $(BUILD)/final.odb
+BASE_NETLIST ?= $(BUILD)/final.v
+BASE_DEF ?= $(BUILD)/final.def
+BASE_GDS ?= $(BUILD)/final.gds
+BASE_FUNC_SDC ?= constraints/fde_func.sdc
+BASE_SHIFT_SDC ?= constraints/fde_shift.sdc
+
+ECO_ODB ?= $(BUILD)/eco/fde_eco.odb
+ECO_NETLIST ?= $(BUILD)/eco/fde_eco.v
+ECO_DEF ?= $(BUILD)/eco/fde_eco.def
+ECO_GDS ?= $(BUILD)/eco/fde_eco.gds
+ECO_FUNC_SDC ?= constraints/fde_eco_func.sdc
+ECO_SHIFT_SDC ?= constraints/fde_eco_shift.sdc
+
+HANDOFF_SCRIPTS = flow/handoff_views.tcl $(BACK)
+
+# One OpenROAD session writes the layout views and the parasitics, one
+# each mode's SDC and one each corner's model
+define handoff_views
+	@$(STAGE) handoff_$(1)_views $(HANDOFF)/$(1)/fde.ff.spef \
+	    "$(HANDOFF_SCRIPTS) $($(2)_ODB) $($(2)_NETLIST) $($(2)_GDS)" \
+	    env HANDOFF_STEP=views HANDOFF_DB=$($(2)_ODB) HANDOFF_OUT=$(HANDOFF)/$(1) \
+	        HANDOFF_NETLIST=$($(2)_NETLIST) HANDOFF_GDS=$($(2)_GDS) $(OPENROAD) flow/handoff_views.tcl
+	@$(STAGE) handoff_$(1)_func $(HANDOFF)/$(1)/fde.func.sdc \
+	    "$(HANDOFF_SCRIPTS) $($(2)_ODB) $($(2)_FUNC_SDC) $(foreach corner,ss tt ff,$(HANDOFF)/$(1)/fde.$(corner).spef)" \
+	    env HANDOFF_STEP=sdc MODE=func HANDOFF_SDC=$($(2)_FUNC_SDC) HANDOFF_DB=$($(2)_ODB) HANDOFF_OUT=$(HANDOFF)/$(1) \
+	        $(OPENROAD) flow/handoff_views.tcl
+	@$(STAGE) handoff_$(1)_shift $(HANDOFF)/$(1)/fde.shift.sdc \
+	    "$(HANDOFF_SCRIPTS) $($(2)_ODB) $($(2)_SHIFT_SDC) $(foreach corner,ss tt ff,$(HANDOFF)/$(1)/fde.$(corner).spef)" \
+	    env HANDOFF_STEP=sdc MODE=shift HANDOFF_SDC=$($(2)_SHIFT_SDC) HANDOFF_DB=$($(2)_ODB) HANDOFF_OUT=$(HANDOFF)/$(1) \
+	        $(OPENROAD) flow/handoff_views.tcl
+	@for corner in ss tt ff; do \
+	    $(STAGE) handoff_$(1)_$$corner $(HANDOFF)/$(1)/fde.$$corner.lib \
+	        "$(HANDOFF_SCRIPTS) $($(2)_ODB) $(HANDOFF)/$(1)/fde.func.sdc $(HANDOFF)/$(1)/fde.$$corner.spef" \
+	        env HANDOFF_STEP=model CORNER=$$corner HANDOFF_DB=$($(2)_ODB) HANDOFF_OUT=$(HANDOFF)/$(1) \
+	            $(OPENROAD) flow/handoff_views.tcl || exit 1; \
+	done
+endef
+
+# gds and eco run the flow up to both databases. To write views from
+# another build without running it, skip both with make's -o:
+#   make -o gds -o eco handoff BASE_ODB=... ECO_ODB=... (and the other inputs)
+handoff: gds eco
+	$(call handoff_views,base,BASE)
+	$(call handoff_views,eco,ECO)
+
+CHECK_VIEWS = $(KLAYOUT_PYTHON) scripts/check_views.py
+
+check-views: handoff
+	@failed=0; \
+	$(CHECK_VIEWS) $(HANDOFF)/base $(BASE_DEF) || failed=1; \
+	$(CHECK_VIEWS) $(HANDOFF)/eco $(ECO_DEF) || failed=1; \
+	exit $$failed
+
+# Each bad case links the base views but one, which it derives from the
+# real view, and passes only if the check fails on it for the expected reason
+define expect_views_failure
+	@rm -rf $(HANDOFF)/bad/$(1)
+	@mkdir -p $(HANDOFF)/bad/$(1)
+	@for view in $(HANDOFF)/base/*; do ln -s "$$(realpath $$view)" $(HANDOFF)/bad/$(1)/; done
+	@rm $(HANDOFF)/bad/$(1)/$(2)
+	@$(3) < $(HANDOFF)/base/$(2) > $(HANDOFF)/bad/$(1)/$(2) || true
+	@if cmp -s $(HANDOFF)/base/$(2) $(HANDOFF)/bad/$(1)/$(2); then \
+	    echo "$(1): the bad copy of $(2) is no different"; exit 1; \
+	fi
+	@if $(CHECK_VIEWS) $(HANDOFF)/bad/$(1) $(BASE_DEF) > $(HANDOFF)/bad/$(1).log 2>&1; then \
+	    echo "$(1): the view check passed a bad case"; exit 1; \
+	fi; \
+	grep -q '^FAIL $(4)' $(HANDOFF)/bad/$(1).log || \
+	    { echo "$(1): the check failed, but not on '$(4)'"; exit 1; }; \
+	echo "$(1): rejected, $$(grep -c '^FAIL' $(HANDOFF)/bad/$(1).log) failures"
+endef
+
+DROP_PIN = grep -v '^det_ready,'
+MOVE_PIN = sed 's/^reg_ack,output,south,/reg_ack,output,north,/'
+WRONG_SIZE = sed -E 's/^( *SIZE +)[0-9.]+/\15000/'
+CUT_MODEL = head -n 200
+
+check-views-bad: handoff
+	$(call expect_views_failure,pin_dropped,fde.pins.csv,$(DROP_PIN),pin order: pins and directions)
+	$(call expect_views_failure,pin_moved,fde.pins.csv,$(MOVE_PIN),pin order: sides)
+	$(call expect_views_failure,lef_size,fde.lef,$(WRONG_SIZE),LEF SIZE equals the DEF die area)
+	$(call expect_views_failure,model_cut,fde.ff.lib,$(CUT_MODEL),Liberty ff)
+
 # HOUSEKEEPING
 .PHONY: clean-flow
 

@@ -13,6 +13,13 @@ synth = "$flow/synth.v"
 odb = "$flow/$stage.odb"
 gds = "$flow/final.gds"
 
+# OUTLINE
+# The die of the specification's floorplan: the SRAMs and run r09-l2's
+# placed cells with taps at 46% utilization, about 4:1 (5,472 x 1,376 um)
+[[goal]]
+figure = "die_area_um2"
+max = 7529472.0
+
 # MODES
 [[mode]]
 name = "func"

@@ -102,7 +102,10 @@ set supply_layers {met1 met4 met5}
 set clock_layer met3
 
 # PLACEMENT
-set place_density 0.55
+# At 0.55 the logic packed into 1.6 x 0.6 mm at the core's centre (run
+# r10a) and global route read -0.30 ns after repair. At 0.35 it fills the
+# middle channel and the two inner gaps (run r10c) and read +0.04 ns.
+set place_density 0.35
 set place_pad 1                      ;# sites each side
 set timing_driven 0                  ;# see flow/global_place.tcl
 set setup_margin 0.3                 ;# ns, see the tree and routing margins

@@ -210,6 +210,7 @@ own-checks-final: gds
 	$(MAKE) bounds-bad || failed=1; \
 	STAGE=final $(OPENROAD) scripts/clock_skew.tcl || failed=1; \
 	STAGE=final $(OPENROAD) scripts/hold_share.tcl || failed=1; \
+	STAGE=final $(OPENROAD) scripts/eco_headroom.tcl || failed=1; \
 	FLOORPLAN_DB=$(BUILD)/final.odb FLOORPLAN_STAGE=final $(OPENROAD) scripts/check_floorplan.tcl || failed=1; \
 	STAGE=final $(OPENROAD) scripts/review_checks.tcl || failed=1; \
 	$(MAKE) review-checks-bad || failed=1; \
@@ -233,6 +234,7 @@ endef
 bounds-bad:
 	$(call expect_bound_failure,clock_skew_bad,STAGE=final CLOCK_SKEW_LIMIT=0.001,scripts/clock_skew.tcl,^FAIL clk at ss: skew)
 	$(call expect_bound_failure,hold_share_bad,STAGE=final HOLD_SHARE_LIMIT=0.01,scripts/hold_share.tcl,^FAIL hold repair cells take)
+	$(call expect_bound_failure,eco_headroom_bad,STAGE=final ECO_MAX_TRANSITION=0.05 ECO_HEADROOM_SHARE=0.01,scripts/eco_headroom.tcl,^FAIL the ECO faces)
 
 # The review check must fail when its bounds are out of reach
 review-checks-bad:

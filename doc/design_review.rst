@@ -179,6 +179,67 @@ Second review
      - ``errors`` (writes during a tile are refused; ``ENABLE`` cleared in
        mid-tile)
 
+Third review
+------------
+
+A read of the first complete sign-off runs (r05 to r08), with the layout
+picture, the settings and the pending list, found the faults below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR17
+     - The lane count was never set by trial. Only four lanes were built,
+       and the placed design had 47,198 cells against a plan of 37,000.
+     - major
+     - ``LANES`` of 2 and 4 build and pass the bench (3 cannot serve the
+       bank grouping and is refused at elaboration). Two lanes are nearest
+       the plan within the throughput goal: 41,224 placed cells and 9.62
+       cycles a classifier.
+     - run r09; ``make bench-lanes LANES=4`` in CI
+   * - DR18
+     - The SRAM rows were centred, which left about 890 um empty at each
+       die end and all logic in one 347 um channel, and port 1 faced away
+       from the lanes, so the band data and its clocks went out to the
+       outer channels and back through 60 um gaps.
+     - major
+     - Columns spread over the core's length, judged against port 1 facing
+       the lanes at placement and global route. Each SRAM data output's
+       load is held beside its pin, and the alignment's selects sit at the
+       banks.
+     - runs r10a to r10c; run r11
+   * - DR19
+     - Placement and the tree repaired setup with no margin, while run r08
+       lost 0.73 ns from placement to the tree and 1.01 ns from global
+       route to the routed layout, and met setup only after its repair
+       round.
+     - major
+     - Setup margins of 0.3, 0.5 and 1.0 ns at placement, tree and global
+       route, taken from those losses.
+     - run r11
+   * - DR20
+     - Run r08's routing stage was stamped by hand after its make process
+       was stopped, so its database was not shown to rebuild from the
+       commit.
+     - minor
+     - Sign-off figures come only from a ``make signoff`` whose stages
+       all ran under make from one commit.
+     - run r11
+   * - DR21
+     - Antennas were repaired with diodes by the thousand: about 8,000
+       diodes on 1,568 nets in r08, six on a net where a jumper failed,
+       most of them on repair buffers' long nets.
+     - minor
+     - Jumpers alone are tried first, and diodes then go only where a
+       jumper cannot, at a 10% ratio margin in place of 30%.
+     - runs r10a and r11
+
 Results so far
 --------------
 

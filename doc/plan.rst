@@ -459,40 +459,62 @@ The block lies between the scaler to the north and the CPU subsystem to the
 south. Its outline follows from the utilization target of 46% (standard
 cells with taps, and the SRAMs, over the core) at about 4:1.
 
-==================================  ===========================
-item                                size
-==================================  ===========================
-ten SRAMs, 683.1 x 416.54 um each   2.845 mm2
-cells and taps, placed (run r01)    0.624 mm2
-core at 46%                         7.54 mm2
-outline used                        5,440 x 1,360 um (7.40 mm2)
-==================================  ===========================
+===================================  ===========================
+item                                 size
+===================================  ===========================
+ten SRAMs, 683.1 x 416.54 um each    2.845 mm2
+cells, placed at two lanes (r09-l2)  0.512 mm2
+taps                                 0.071 mm2
+core at 46%                          7.45 mm2
+die                                  5,472 x 1,376 um (7.53 mm2)
+===================================  ===========================
 
-The outline of 5,440 x 1,360 um was set from the plan's estimate of 0.56 mm2
-of cells and taps, and gives 47.4% with the placed design of run r01. It is
-set again from the placed cell area when the RTL is frozen.
+The die area is a goal of the sign-off configuration. The floorplan check
+holds the placed and the final database to a utilization window of 40 to
+52% and the outline to a ratio of 3.6 to 4.4.
 
-The SRAMs stand in two rows of five, each 3,655.5 um wide with 60 um gaps and
-centred at x = 892 um:
+The SRAMs stand in two rows of five columns: bank 0, bank 1, the classifier
+column, bank 2 and bank 3. Bank ``b`` of both images stands in the same
+column, the upright banks and C0 in the north row, the tilted banks and C1
+in the south row.
 
-- the north row (U0, U1, C0, U2, U3) in R0, so that port 0 faces the middle
-  channel and port 1's data pins face the north channel
-- the south row (T0, T1, C1, T2, T3) in MX, mirrored so that port 0 again
-  faces the middle channel
+- The columns are spread over the core's length: 409 um apart, with half
+  that at the core's ends. The gaps are logic channels.
+- Port 0 faces the middle channel in both rows (north row R0, south row
+  MX). Port 0 carries the generator's write data, the read data of the
+  lanes' first fetch and of the variance unit, and its address and
+  controls, about twice the nets of port 1.
+- Port 1 faces the outer channels, which are 41 um (south) and 57 um
+  (north) wide and hold the port-1 capture flops.
+- The middle channel is 432 um wide and holds the generator, the variance
+  unit, the sequencer, the lanes and the port-0 capture flops.
 
-Bank ``b`` of both images stands in the same column, and the classifier
-SRAMs stand in the centre column beside the sequencer. The SRAMs are never
-rotated, because their met4 rings must cross the met5 straps. Each row is
-moved to the nearest row boundary that puts its top edge about 0.8 um above a
-multiple of 6.9 um, which routes cleanly past the SRAM pins. The channels
-then come out at 95.2 um (south), 342.3 um (middle) and 89.4 um (north).
-Every SRAM has a 10 um halo, and soft blockages keep general logic out of
-the side gaps while admitting the pin drivers and repeaters.
+The SRAMs are never rotated, because their met4 rings must cross the met5
+straps. Each row is moved to the nearest row boundary that puts its top edge
+within 0.4 um of 0.8 um above a multiple of 6.9 um, which routes cleanly
+past the SRAM pins. Every SRAM has a 10 um halo.
 
-The longest wire of the block is the carry from the port-1 capture flops of
-U0 or T0 to the lanes in the centre, about 2.3 mm. It fits one cycle with
-repeaters (about 4.2 ns at ss of the 10.9 ns left after uncertainty and
-skew), and no stage of the fetch pipeline can absorb more.
+We judged three floorplans at placement and global route (runs r10a to
+r10c in runs/). With port 1 facing the middle channel, the port-0 nets had
+to pass the gaps, and global routing failed with 2,820 overflows. With
+port 0 facing the middle at a placement density of 0.55, the logic packed
+into a block at the centre. At 0.35 it fills the middle channel and the
+two inner gaps, and global route reads a better slack.
+
+Each SRAM data output may carry only 27.6 fF in the macro's view, about
+150 um of wire. Whatever an output drives is therefore held beside its pin
+while the rest is placed: a band bank's output drives one capture flop,
+and a classifier output gets a buf_2. The floorplan check holds every used
+data output to a single load within 40 um.
+
+The longest data path of the block is the carry from the capture flops of
+U0 or T0 to the lanes, about 2.5 mm. It fits one cycle with repeaters, and
+no stage of the fetch pipeline can absorb more. The column alignment keeps
+it to one crossing: each lane, port, image and bank has its own registered
+select, the gating sits beside each bank's capture flops, and only the OR
+of the gated words crosses the die. A shared image select would have to
+reach every bank and its gated word come back in the same cycle (5 mm in
+run r10a).
 
 The pixel pins sit on the north edge over the gap between U1 and C0, on met2
 at a pitch of 1.38 um. The 151 south pins spread over 354 um centred under

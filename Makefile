@@ -121,11 +121,12 @@ define expect_failure
 	echo "$(1): rejected, $$(grep -c '^FAIL' $(BUILD)/logs/check_floorplan_$(1).log) failures"
 endef
 
-check-floorplan-bad:
+check-floorplan-bad: global-place
 	$(call expect_failure,bad_database,FLOORPLAN_DB=$(FLOORPLAN_BAD)/fde_bad.def,the north row is R0)
 	$(call expect_failure,bad_settings,FLOORPLAN_DB=$(FLOORPLAN_BAD)/fde_bad.def FLOORPLAN_SETTINGS=$(FLOORPLAN_BAD)/settings_met5.tcl,signal routing layers)
 	$(call expect_failure,bad_outline,FLOORPLAN_DB=$(FLOORPLAN_BAD)/fde_bad.def FLOORPLAN_STAGE=final FLOORPLAN_SETTINGS=$(FLOORPLAN_BAD)/settings_outline.tcl,outline)
 	$(call expect_failure,bad_utilization,FLOORPLAN_DB=$(FLOORPLAN_BAD)/fde_bad.def FLOORPLAN_STAGE=final FLOORPLAN_SETTINGS=$(FLOORPLAN_BAD)/settings_outline.tcl,utilization)
+	$(call expect_failure,bad_output_reach,FLOORPLAN_DB=$(BUILD)/global_place.odb FLOORPLAN_STAGE=global FLOORPLAN_OUTPUT_REACH=0,cells, the first)
 
 # OWN CHECKS
 .PHONY: model-check four-state four-state-bad scan-shift scan-shift-bad

@@ -448,7 +448,7 @@ Scan has eight chains. Chains 0 to 6 hold the ``clk`` flops and chain 7 the
 synchronizer's first stage. Chains are stitched in placement order.
 ``scan_in`` and ``scan_out`` are timed in the shift mode with 10 ns of
 outside delay each, a quarter of the 40 ns shift period, bits 0 to 6 against
-``clk`` and bit 7 against ``reg_clk``. The chains take 1,666 or 1,667 flops
+``clk`` and bit 7 against ``reg_clk``. The chains take 1,612 or 1,613 flops
 each on ``clk`` and 85 on ``reg_clk``. Each chain is cut from the die by
 its x position and walked in vertical strips, so its wire stays local.
 
@@ -540,34 +540,38 @@ these pins with that reason, and they are held to the SDC's design limit.
 Clock tree
 ----------
 
-Each clock has one tree from its port, built after placement.
+Each clock has one tree from its port, built after placement by
+flow/cts.tcl, which finds its sinks, gates and SRAM pins by query.
 
-- ``clk`` reaches every core flop, the 90 clock gates and the clock pins of
-  the ten SRAMs. The port-1 clock pins (``clk1``) lie on the SRAMs' outer
-  edges, so the tree reaches them in the north and south channels.
-- ``reg_clk`` reaches the 85 flops of the register domain, south of C1.
-- The tree uses clkbuf_4, clkbuf_8 and clkbuf_16 cells, a clkbuf_16 at the
-  root, and clusters of at most 30 sinks within 100 um.
-- A clkbuf_16 beside each clock pin takes the whole port net once the tree
-  is built, so that each port drives a single input. Without it the
-  builder's roots and balancing chains hung on a port net that spanned the
-  die (0.34 pF, 1.45 ns of transition through the SDC's buf_4 driver).
-- The SRAM clock pins are taken off while the tree is built and joined to
-  the nearest ungated leaf net afterwards. Left on, the builder put them on
-  a macro tree of their own and balanced it against the gated branches with
-  long delay chains, which clocked SRAMs up to 1.4 ns after the flops.
-- Before the tree is built, each clock gate is copied, one copy for each
-  cluster of its sinks (k-means on their positions), with the same clock,
-  enable and test-enable inputs, until no copy has more than 150 sinks and
-  nine tenths of each copy's sinks lie within 200 um of it, with at least
-  16 sinks a copy. The generator's two history gates clock about 1,850
-  flops each over 2 mm, and their gated trees were the deepest branches
-  that every other branch was padded to. The variance unit's 16 block
-  gates clock 136 flops each, which the placer spreads on both sides of an
-  SRAM row; unsplit, one gated net crossed the row with 0.75 pF and a
-  2.5 ns transition after routing. On the r06 placement the rule makes 173
-  copies: 39 and 12 of the history gates, 7 of each block gate and 1 to 4
-  of each lane's gate.
+- ``clk`` reaches every core flop, the 88 clock gates and the clock pins
+  of the ten SRAMs. ``reg_clk`` reaches the 85 flops of the register
+  domain, south of C1.
+- Root and trunk: a clkbuf_16 beside each clock pin takes the whole port
+  net, so each port drives a single input. The builder's root stands at
+  the centre of the sinks, about 700 um north of the pin, and the wire to
+  it is buffered every 400 um like every other tree wire. Unbuffered, the
+  port buffer drove 0.58 pF with 1.9 ns to the root at ss (run r10a).
+- Clock gates sit against their sinks. Before the tree is built, each
+  gate is copied, one copy for each cluster of its sinks (k-means on their
+  positions), with the same clock, enable and test-enable inputs, until no
+  copy has more than 150 sinks and nine tenths of each copy's sinks lie
+  within 200 um of it, with at least 16 sinks a copy. The generator's two
+  history gates clock about 1,850 flops each over 2 mm, and unsplit their
+  gated trees were the deepest branches that every other branch was padded
+  to. In run r11 the rule makes 185 copies.
+- Leaves: clusters of at most 30 sinks within 100 um, driven by clkbuf_4,
+  clkbuf_8 or clkbuf_16 cells. The clock-pin slew target is 150 ps at tt.
+- SRAM clock pins are taken off while the tree is built, because the
+  builder otherwise put them on a macro tree of its own and balanced it
+  against the gated branches with long delay chains, which clocked SRAMs
+  up to 1.4 ns after the flops. Afterwards each pin joins the leaf net that
+  clocks its own port's capture flops, so the SRAM read and its capture
+  share a leaf. A pin farther than a cluster diameter from that leaf's
+  driver gets a clkbuf_8 beside the driver, which keeps the leaf net
+  compact and drives the long wire alone. In run r08 the pins joined the
+  nearest leaf nets, 300 to 700 um away, and those stretched nets gave
+  their flops up to 0.53 ns of clock slew at ss. In run r11, 17 of the 20
+  pins have a buffer of their own.
 - The builder balances gated branches against free ones to within about
   0.8 ns only. Each branch is therefore delayed at its input by clkbuf_2
   pad cells until its latest sink is no more than 0.25 ns before the
@@ -577,29 +581,43 @@ Each clock has one tree from its port, built after placement.
   without it.
 
 The skew target is 0.7 ns over every register and SRAM clock pin of each
-clock, at ss and at ff. After the tree the constraints are read again with
-propagated clocks, because the port budgets count from the tree's mean
-arrival, and setup and hold are repaired at ss and ff together.
+clock, at ss and at ff. Port registers count from the mean arrival of
+their clock and must lie within 0.5 ns of it. After the tree the
+constraints are read again with propagated clocks, because the port
+budgets count from the tree's mean arrival, and setup and hold are
+repaired at ss and ff together.
 
 Routing and repair
 ------------------
 
 Placement, the tree and routing estimate wires with values scaled to the
-extraction of a routed layout (0.153 fF/um and 1.57 ohm/um at ss), since the technology LEF's
-values are about half of what the kit's extraction rules give. Global
-routing runs with layer adjustments of 0.2 on met1, 0.1 on met2 and none
-above; setup and hold are repaired on global-route parasitics, long nets
-are split at 1,000 um, and antennas are repaired with diodes at a 30%
-ratio margin. Detailed routing runs in a fresh session from the global
-routes, with up to three rounds of antenna repair.
+extraction of a routed layout (0.153 fF/um and 1.57 ohm/um at ss), since
+the technology LEF's values are about half of what the kit's extraction
+rules give. Placement is wirelength-driven at a density of 0.35 and
+repaired with gain-based buffering. Global routing runs with layer
+adjustments of 0.2 on met1, 0.1 on met2 and none above; setup and hold are
+repaired on global-route parasitics, and long nets are split at 1,000 um.
+Detailed routing runs in a fresh session from the global routes, with up
+to three rounds of antenna repair.
 
-One ECO round follows on the routed database: its parasitics are
-extracted with the kit's rules, slew, capacitance, setup and hold are
-repaired on them, only new and resized cells are legalized, the nets whose
-set of pins changed lose their wires and are routed again, and antennas are
-repaired. The nets of a resized cell keep their wires, which the router
-mends at the new pins; taking those off as well made the router's first
-pass as slow as a first route.
+Setup is repaired with margins that follow what run r08 lost between
+stages at ss: 0.73 ns from placement to the tree, 0.31 ns from the tree to
+global route, and 1.01 ns from global route to the routed and extracted
+layout. Placement keeps 0.3 ns, the tree 0.5 ns and global route 1.0 ns.
+
+Most antenna violations are long met2 and met3 runs into a gate whose
+driver joins them only through met4. Jumpers to met4 beside the gate are
+tried first, alone, and diodes then go only where no jumper fits, at a 10%
+ratio margin. One combined repair in run r08 placed 766 jumpers and then
+about six diodes on each net that it could not jump, 6,588 in all.
+
+One repair round follows on the routed database (``make repair``): its
+parasitics are extracted with the kit's rules, slew, capacitance, setup
+and hold are repaired on them, only new and resized cells are legalized,
+the nets whose set of pins changed lose their wires and are routed again,
+and antennas are repaired. The nets of a resized cell keep their wires,
+which the router mends at the new pins; taking those off as well made the
+router's first pass as slow as a first route.
 
 Fill follows, with decap and fill cells. A decap cell that abuts an and2_0
 breaks the kit's npc.2 rule, so each such decap cell is replaced by plain

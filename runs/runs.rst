@@ -104,6 +104,46 @@ of r05.
      - 0
      - 0
      - 659,908
+   * - r09-l2
+     - 3268900
+     - placement, two lanes
+     - 41,224
+     - +0.225
+     - 0.000
+     - \-
+     - \-
+     - \-
+     - 511,538
+   * - r10a
+     - 87365bd
+     - global route
+     - 49,949
+     - -0.634
+     - -1.127
+     - -0.028
+     - 0
+     - \-
+     - 659,362
+   * - r10b
+     - 87365bd
+     - global route failed
+     - 46,883
+     - \-
+     - \-
+     - \-
+     - 2,820
+     - \-
+     - 633,276
+   * - r10c
+     - f1ddf00
+     - global route
+     - 50,617
+     - -0.050
+     - -0.102
+     - +0.029
+     - 0
+     - \-
+     - 677,562
 
 Run r05 is the first that the committed flow takes to a GDS, and the first
 whole sign-off run. Its cell count and area leave out taps, fill and the
@@ -131,3 +171,12 @@ Run r08 buffers the tree's wires every 400 um. Against r07 it takes the
 port registers from 1.96 to 0.64 ns off the mean clock arrival at ss and
 setup at ss from -0.635 to -0.240 ns; clock-pin slew, slew and
 capacitance stay open (runs/r08_route.rst).
+
+Run r09 sets the lane count by trial: two lanes place 41,224 cells at 9.62
+cycles a classifier, against 47,198 cells at four lanes
+(runs/r09_lanes.rst). Runs r10a to r10c judge three floorplans at
+placement and global route, with gain-based placement repair, so their
+cell counts are not comparable with r09's; r10a and r10b ran on the r08
+outline, r10c on the outline sized for two lanes. Their cells and area at
+global route include the tree, hold buffers and antenna diodes, and r10b's
+are those of its tree stage (runs/r10_floorplan.rst).

@@ -182,12 +182,13 @@ if {$intruders > 5} { fail "[expr {$intruders - 5}] more cells lie inside SRAM h
 if {!$intruders && $legalized} { pass "SRAM halos clear" }
 
 # SRAM DATA OUTPUTS
-# Each used data output drives one cell, held within reach of its pin
-set reach [expr {round(($macro_halo + $sram_output_reach) * $dbu)}]
+# Each used data output drives one cell, held within reach of its pin from
+# global placement on
+set output_reach [expr {[info exists ::env(FLOORPLAN_OUTPUT_REACH)] ? $::env(FLOORPLAN_OUTPUT_REACH) : $sram_output_reach}]
+set reach [expr {round(($macro_halo + $output_reach) * $dbu)}]
 set outputs 0
 set far 0
 foreach inst [$block getInsts] {
-    if {!$legalized} break
     if {[[$inst getMaster] getName] ne $sram_master} continue
     foreach iterm [$inst getITerms] {
         if {![regexp {^dout[01]\[} [[$iterm getMTerm] getName]]} continue
@@ -213,7 +214,11 @@ foreach inst [$block getInsts] {
     }
 }
 if {$far > 5} { fail "[expr {$far - 5}] more SRAM data outputs drive far or several cells" }
-if {$legalized && !$far} { pass "$outputs SRAM data outputs each drive one cell beside the pin" }
+if {!$outputs} {
+    fail "no SRAM data output drives a cell"
+} elseif {!$far} {
+    pass "$outputs SRAM data outputs each drive one cell beside the pin"
+}
 
 # PINS
 proc group_of {name groups} {

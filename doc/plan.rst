@@ -452,6 +452,53 @@ outside delay each, a quarter of the 40 ns shift period, bits 0 to 6 against
 each on ``clk`` and 85 on ``reg_clk``. Each chain is cut from the die by
 its x position and walked in vertical strips, so its wire stays local.
 
+Size
+----
+
+The plan counted about 37,000 cells with four lanes. Placed at two lanes
+(run r09-l2, commit 3268900) the design takes 41,224 cells without taps
+and SRAMs, 11% over; at four lanes it took 47,198 (run r06). Cells are
+counted with the nearest flop, SRAM or clock gate in their fanout, since
+synthesis flattens the design, so the split between units is approximate.
+
+======================  ============  =============  ==============
+unit                    planned       placed, two    placed, four
+                                      lanes (r09)    lanes (r06)
+======================  ============  =============  ==============
+integral generator      6,000         5,957          5,984
+variance unit           6,000         13,565         14,694
+sequencer               4,000         6,951          7,079
+lanes                   1,500 each    2,183 each     2,191 each
+results FIFO            1,500         2,497          2,530
+register port           1,000         1,036          1,026
+band store              2,000         548            544
+column alignment        2,000         514            659
+classifier store        300           62             61
+placement buffers       \-            5,634          5,764
+======================  ============  =============  ==============
+
+The variance unit is the largest excess. Its 64 column sums of 13 and 21
+bits are 2,176 flops, and reading a block of four columns back for the
+window sums takes a 16-way multiplexer of 136 bits, so storage, its adders
+and its read path alone come to about 6,000 cells:
+
+=================================  ================
+function (two lanes)               cells (flops)
+=================================  ================
+column sums and their adders       3,209 (2,176)
+column read multiplexer            2,841 (136)
+window sums                        2,743 (428)
+radicand                           1,923 (239)
+square roots, one per lane         1,413 (211)
+pixel squares                      806 (121)
+control and row update             630 (133)
+=================================  ================
+
+The band store and the column alignment came out smaller than planned,
+because their capture flops and multiplexers map onto few, wide cells.
+Since run r11 the alignment holds one registered select per lane, port,
+image and bank (see Floorplan).
+
 Floorplan
 ---------
 

@@ -48,7 +48,10 @@ if {$step eq "global"} {
     foreach {layer adjustment} $route_adjustments {
         set_global_routing_layer_adjustment $layer $adjustment
     }
-    global_route -verbose
+    # The first pass only gives the repair its parasitics, so it may end
+    # with a few overflows; the pass after the repair must end with none
+    global_route -allow_congestion -congestion_iterations $route_congestion_iterations \
+        -congestion_report_file $reports/route.congestion_first.rpt -verbose
 
     # GLOBAL ROUTE REPAIR
     # Routed around the crowded channel, long nets read slower than their
@@ -64,7 +67,8 @@ if {$step eq "global"} {
     repair_timing -hold -hold_margin $hold_margin
     detailed_placement
     connect_supplies
-    global_route -congestion_report_file $reports/route.congestion.rpt -verbose
+    global_route -congestion_iterations $route_congestion_iterations \
+        -congestion_report_file $reports/route.congestion.rpt -verbose
 
     # CONGESTION MAP
     # The heat map is filled only in a GUI session, so this step runs under

@@ -46,7 +46,11 @@ set hold_share_limit 8.0             ;# percent of the standard-cell area
 # and 0.1 the channel read 96 to 99 % usage from x = 1600 to 2800 um after
 # the first pass and still overflowed after 40 iterations. 0.3, 0.2, 0.05
 # and 0.05 left 6 overflows after 30. These values route with no overflow.
-set route_adjustments {met1 0.2 met2 0.1 met3 0.0 met4 0.0}
+# On the spread floorplan of run r11 the first pass still had one overflow
+# on met1 and one on met3 after 50 extra iterations (met1 demand 26.5%), so
+# met1 gives up 15% and the router gets 100 iterations.
+set route_adjustments {met1 0.15 met2 0.1 met3 0.0 met4 0.0}
+set route_congestion_iterations 100
 set max_wire_length 1000.0           ;# um, for repair on global-route parasitics
 set sram_antenna_gate_area 0.06
 set antenna_diode sky130_fd_sc_hd__diode_2

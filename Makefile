@@ -102,6 +102,25 @@ gds: finish
 	@$(STAGE) gds $(BUILD)/final.gds "flow/stream_gds.py $(BUILD)/finish.stamp" \
 	    $(KLAYOUT_PYTHON) flow/stream_gds.py $(BUILD)/final.def $(BUILD)/final.gds $(BUILD)/reports/final.png
 
+# AUTOMOTIVE ECO
+# Starts from the base's final database and the parasitics of its whole
+# sign-off run. Both must be there already: the base flow is not run again.
+.PHONY: eco eco-share eco-share-bad
+
+ECO := $(BUILD)/eco
+ECO_PARASITICS ?= build/signoff/fde/parasitics
+ECO_INPUTS = flow/eco.tcl flow/settings_eco.tcl flow/calibrated_rc.tcl $(BACK) \
+    constraints/fde_eco_func.sdc $(SDC) $(BUILD)/final.odb \
+    $(BUILD)/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib \
+    $(ECO_PARASITICS)/ss_100C_1v60.spef $(ECO_PARASITICS)/ff_n40C_1v95.spef
+
+eco:
+	@$(STAGE) eco $(ECO)/fde_eco.odb "$(ECO_INPUTS)" \
+	    env ECO_PARASITICS=$(ECO_PARASITICS) $(OPENROAD) flow/eco.tcl
+	@$(STAGE) eco_gds $(ECO)/fde_eco.gds "flow/stream_gds.py $(BUILD)/eco.stamp" \
+	    $(KLAYOUT_PYTHON) flow/stream_gds.py $(ECO)/fde_eco.def $(ECO)/fde_eco.gds $(ECO)/reports/fde_eco.png
+	@cat $(ECO)/reports/fde_eco.summary.rpt
+
 # CHECKS
 .PHONY: check-floorplan check-floorplan-bad
 
@@ -204,6 +223,14 @@ endef
 bounds-bad:
 	$(call expect_bound_failure,clock_skew_bad,STAGE=final CLOCK_SKEW_LIMIT=0.001,scripts/clock_skew.tcl,^FAIL clk at ss: skew)
 	$(call expect_bound_failure,hold_share_bad,STAGE=final HOLD_SHARE_LIMIT=0.01,scripts/hold_share.tcl,^FAIL hold repair cells take)
+
+# Added, resized and moved cells of the ECO against the base's standard
+# cells; the bad bound must fail on the share itself
+eco-share:
+	$(OPENROAD) scripts/eco_share.tcl
+
+eco-share-bad:
+	$(call expect_bound_failure,eco_share_bad,ECO_SHARE_LIMIT=0.001,scripts/eco_share.tcl,^FAIL the ECO adds)
 
 # The review check must fail when its bounds are out of reach
 review-checks-bad:

@@ -1,0 +1,25 @@
+# AUTOMOTIVE ECO
+set eco_threads 4                    ;# OpenROAD and the detailed router
+set sdc_eco_func constraints/fde_eco_func.sdc
+set sdc_eco_shift constraints/fde_eco_shift.sdc
+# Hold is repaired to 0.02 ns on top of the ECO's 0.06 ns uncertainty. The
+# ECO's wires change only around its own cells, so it needs less than the
+# base's 0.05 ns, which had to cover the step from global to detailed route.
+set eco_hold_margin 0.02
+set eco_slew_margin 5                ;# percent under the SDC's 1.0 ns
+# A resized cell that grows into the base's padding of one site keeps its
+# place when the ECO legalizes without padding. In the first trial on r08,
+# 505 of 847 resized cells moved with the padding, and the router started
+# from 44,154 violations.
+set eco_place_pad 0                  ;# sites each side, conb_1 keeps one
+# Fill is taken out within this distance of every new or resized cell and
+# put back after routing
+set eco_fill_reach_x 10.0            ;# um
+set eco_fill_reach_rows 1
+# The gaps are filled again with plain fill cells only, and and2_0 is not
+# used, so that no new decap cell can stand beside an and2_0 (npc.2)
+set eco_fill_cells {
+    sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
+}
+set eco_dont_use {sky130_fd_sc_hd__and2_0}
+set eco_share_limit 4.0              ;# percent of the base's standard cells added, resized or moved

@@ -268,10 +268,20 @@ eco-share-bad:
 review-checks-bad:
 	$(call expect_bound_failure,review_checks_bad,STAGE=final REVIEW_MIN_SLACK=20,scripts/review_checks.tcl,^FAIL U0: slack)
 
+# The automotive revision follows the base, since it starts from the
+# base's final database and the parasitics of its sign-off run
 signoff: gds
 	@failed=0; \
 	signoff run signoff/fde.toml -j $(SIGNOFF_JOBS) || failed=1; \
 	$(MAKE) own-checks-final || failed=1; \
+	$(MAKE) signoff-eco || failed=1; \
+	exit $$failed
+
+.PHONY: signoff-eco
+signoff-eco: eco
+	@failed=0; \
+	signoff run signoff/fde_eco.toml -j $(SIGNOFF_JOBS) || failed=1; \
+	$(MAKE) eco-share eco-share-bad || failed=1; \
 	exit $$failed
 
 # CONTINUOUS INTEGRATION

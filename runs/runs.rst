@@ -104,6 +104,16 @@ of r05.
      - 0
      - 0
      - 659,908
+   * - r08-eco
+     - 0ebf2b9
+     - automotive ECO trial, routed
+     - 59,739
+     - -1.548
+     - -20.5
+     - -0.135
+     - \-
+     - \-
+     - 664,210
    * - r09-l2
      - 3268900
      - placement, two lanes
@@ -171,6 +181,11 @@ Run r08 buffers the tree's wires every 400 um. Against r07 it takes the
 port registers from 1.96 to 0.64 ns off the mean clock arrival at ss and
 setup at ss from -0.635 to -0.240 ns; clock-pin slew, slew and
 capacitance stay open (runs/r08_route.rst).
+
+Run r08-eco tries the automotive ECO stage on r08's final database, with
+the ECO's 0.06 ns of hold uncertainty in its hold figure: equivalence, the
+frozen items, routing and antennas pass, and setup, hold and slew get
+worse (runs/r08_eco_trial.rst).
 
 Run r09 sets the lane count by trial: two lanes place 41,224 cells at 9.62
 cycles a classifier, against 47,198 cells at four lanes

@@ -1,9 +1,11 @@
 Face detection engine: integration
 ==================================
 
-``fde`` is delivered to the SoC as a hard block of 5,440 x 1,360 um in
+``fde`` is delivered to the SoC as a hard block of 5,472 x 1,376 um in
 sky130hd, flat, with its ten sky130_sram_2kbyte_1rw1r_32x512_8 macros
-inside. It sits between the scaler to the north and the CPU subsystem to
+inside (5,440 x 1,360 um up to run r08, whose database the figures marked
+r08 below come from; the hand-off views have not yet been written from a
+later one). It sits between the scaler to the north and the CPU subsystem to
 the south. Its ports, streams and registers are given in the interface
 specification, and its function in the specification.
 
@@ -131,7 +133,7 @@ the ports. ``scan_en`` high shifts every chain.
 ========  ========  ========================
 chain     clock     flops
 ========  ========  ========================
-0 to 6    clk       1,666 or 1,667 each
+0 to 6    clk       1,612 or 1,613 each
 7         reg_clk   85
 ========  ========  ========================
 
@@ -160,9 +162,10 @@ Power and IR drop
 The supplies are VPWR and VGND. The grid has met1 rails and met4 and met5
 straps of 1.6 um at a pitch of 27.2 um, joined to the met4 ring of each
 SRAM (vccd1 and vssd1). The block is fed at both ends of every met5 strap
-(x = 0.8 um and 5,439.2 um), where the SoC's met5 straps must continue
+(x = 0.8 um and 5,471.2 um), where the SoC's met5 straps must continue
 into it. These feed points are the sources of our IR-drop analysis and
-the supply rows of the pin order (49 VPWR and 50 VGND straps).
+the supply rows of the pin order (50 VPWR and 50 VGND straps on the
+5,472 um die).
 
 =========================  ==============================  =====
 figure                     value                           run

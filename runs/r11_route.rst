@@ -59,12 +59,30 @@ longer among them. The congestion map (runs/r11_congestion.png) shows the
 logic densest around the classifier column, where the sequencer, the
 lanes and the alignment's OR trees meet.
 
-Detailed routing began from 79,829 violations (r08: 64,622) and came down
-to 284 after 13 passes, the last ones taking 6 to 10 minutes each (r08
-ended in 51 minutes with its antenna rounds). The lower met1 adjustment
-lets global routing put more wire on met1 than the router can place in
-the centre, which is the likely cause; it was not traced further in this
-run.
+The worst path at global route runs from ``u_sequencer.gen_index[0]`` to
+``u_sequencer.f1_address[3]``, 10.9 ns of address arithmetic with three
+maj3 stages and a long wire at its end. The clock reaches its flops after
+about 8.0 ns at ss (r08: about 5.2 ns). ``repair_clock_nets`` buffered the
+trunk's long wires with buf_6 to buf_16 cells (``wire5394``,
+``max_length5355``) rather than clock buffers, and the skew pads add to
+that. The latency is common to launch and capture, but its 5% derate is
+not.
+
+Detailed routing began from 79,829 violations (r08: 64,622) and did not
+converge within this session. The violation count after each pass::
+
+   79829 52891 49487 16335 7824 4251 3036 2313 1781 1377 589 312 284 199 177 159
+
+After the tenth pass each one took 6 to 10 minutes and removed only about
+a tenth of what was left (r08 ended in 51 minutes with its antenna
+rounds). The lower met1 adjustment lets global routing put more wire on
+met1 than the router can place where the logic is densest, around the
+classifier column, which is the likely cause; the violations were not
+located, since the router writes its report only at its end. The next run
+goes back to 0.2 on met1 and keeps the other two changes (a first pass
+that may overflow, 100 iterations), and spreads the centre: the alignment's
+gated words (288 nets) can be cut back by sharing the image select per
+bank between the lanes.
 
 Not yet run at the time of writing: the end of detailed routing, the
 repair round, fill, extraction, GDS, the whole sign-off and our own checks

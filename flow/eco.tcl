@@ -74,11 +74,20 @@ lassign [snapshot] cells_before nets_before
 
 # REPAIR
 # Existing nets keep the extracted parasitics, and nets that the repair
-# makes or splits are estimated with the calibrated wire values
+# makes or splits are estimated with the calibrated wire values. Reading
+# SPEF leaves the resizer without a parasitics source, and it then times
+# those nets on bare pins (EST-0027), so the placement source is set by
+# hand. estimate_parasitics would replace the extraction on every net.
 set_calibrated_rc
 global_route -start_incremental
+est::set_parasitics_src placement
+foreach master $eco_repair_dont_use { set_dont_use [get_lib_cells */$master] }
 repair_design -slew_margin $eco_slew_margin
-repair_timing -hold -hold_margin $eco_hold_margin
+repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+foreach master $eco_hold_cells { unset_dont_use [get_lib_cells */$master] }
+repair_timing -hold -hold_margin $eco_hold_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+set repaired [summary repaired]
+puts $repaired
 
 # FILL AROUND THE CHANGES
 # The base is filled wall to wall, so the fill within reach of each new or
@@ -147,14 +156,15 @@ unset locked
 connect_supplies
 
 # NETS TO REROUTE
-# Wires come off only the nets whose set of pins changed. The nets of a
-# moved or resized cell keep theirs, and the router mends them at the new
-# pins, because taking those off too made the router's first pass as slow
-# as a first route in the base's repair round.
+# Wires come off the nets whose set of pins changed and the nets of every
+# cell that moved, whose old wires end where the pins no longer are. The
+# nets of a cell resized in place keep theirs, and the router mends them at
+# the new pins, because taking those off too made the router's first pass
+# as slow as a first route in the base's repair round.
 lassign [snapshot] cells_after nets_after
 set added 0
 set resized 0
-set moved 0
+set moved {}
 dict for {name state} $cells_after {
     if {![dict exists $cells_before $name]} {
         incr added
@@ -162,16 +172,24 @@ dict for {name state} $cells_after {
     }
     set old [dict get $cells_before $name]
     if {[lindex $old 0] ne [lindex $state 0]} { incr resized }
-    if {[lrange $old 1 end] ne [lrange $state 1 end]} { incr moved }
+    if {[lrange $old 1 end] ne [lrange $state 1 end]} { dict set moved $name 1 }
 }
 set rewired 0
+set rewired_moved 0
 dict for {name pins} $nets_after {
-    if {[dict exists $nets_before $name] && [dict get $nets_before $name] eq $pins} continue
+    set changed [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins}]
+    set follows 0
+    foreach pin $pins {
+        if {[dict exists $moved [file dirname $pin]]} { set follows 1 }
+    }
+    if {!$changed && !$follows} continue
     set net [$block findNet $name]
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     incr rewired
+    if {!$changed} { incr rewired_moved }
 }
-puts "eco: $added cells added, $resized resized, $moved moved; $rewired nets with new pins lose their wires"
+set moved [dict size $moved]
+puts "eco: $added cells added, $resized resized, $moved moved; $rewired nets lose their wires, $rewired_moved of them only for a moved cell"
 global_route -end_incremental -congestion_report_file $reports/fde_eco.congestion.rpt
 
 # DETAILED ROUTE
@@ -193,7 +211,7 @@ while {[check_antennas -report_file $reports/fde_eco.antennas.rpt] && $rounds < 
         if {$inst ne "NULL"} { dict set gates [$inst getName] $inst }
     }
     incr fill_removed [take_out_fill [dict values $gates]]
-    if {[catch {repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin} message]} {
+    if {[catch {repair_antennas $antenna_diode -iterations $eco_antenna_iterations -ratio_margin $antenna_ratio_margin} message]} {
         set antenna_error $message
         break
     }
@@ -234,12 +252,13 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/
 
 set report [open $reports/fde_eco.summary.rpt w]
 puts $report $before
+puts $report $repaired
 puts $report $after
 puts $report "cells added      $added"
 puts $report "cells resized    $resized"
 puts $report "cells moved      $moved"
 puts $report "fill taken out   $fill_removed"
-puts $report "nets rewired     $rewired"
+puts $report "nets rewired     $rewired ($rewired_moved for moved cells only)"
 puts $report "antenna rounds   $rounds"
 puts $report "antenna nets     $antenna_nets"
 if {$antenna_error ne ""} { puts $report "antenna repair stopped: $antenna_error" }

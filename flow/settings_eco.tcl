@@ -7,6 +7,17 @@ set sdc_eco_shift constraints/fde_eco_shift.sdc
 # base's 0.05 ns, which had to cover the step from global to detailed route.
 set eco_hold_margin 0.02
 set eco_slew_margin 5                ;# percent under the SDC's 1.0 ns
+set eco_setup_margin 0.1             ;# ns at ss, for the step from estimate to extraction on the new nets
+
+# Clock buffers and inverters, delay cells and buf_1 are kept out of the
+# slew and setup repair. In the first trial on r08, repair_design put
+# clkbuf_1 repeaters on long SRAM write-data nets (wire1410, wire1411),
+# which drove over 210 fF once routed. The delay cells come back for hold.
+set eco_hold_cells {
+    sky130_fd_sc_hd__dlygate4sd* sky130_fd_sc_hd__dlymetal6s* sky130_fd_sc_hd__clkdlybuf4s*
+}
+set eco_repair_dont_use [list sky130_fd_sc_hd__clkbuf_* sky130_fd_sc_hd__clkinv_* sky130_fd_sc_hd__clkinvlp_* \
+    sky130_fd_sc_hd__buf_1 {*}$eco_hold_cells]
 # A resized cell that grows into the base's padding of one site keeps its
 # place when the ECO legalizes without padding. In the first trial on r08,
 # 505 of 847 resized cells moved with the padding, and the router started
@@ -23,3 +34,7 @@ set eco_fill_cells {
 }
 set eco_dont_use {sky130_fd_sc_hd__and2_0}
 set eco_share_limit 4.0              ;# percent of the base's standard cells added, resized or moved
+
+# The antenna repair works on detailed wires after the ECO's route, where
+# more than one iteration is not supported (GRT-0121)
+set eco_antenna_iterations 1

@@ -114,6 +114,16 @@ of r05.
      - \-
      - \-
      - 664,210
+   * - r08-eco2
+     - b1cf7f3
+     - automotive ECO trial, routed
+     - \-
+     - -0.223
+     - -0.6
+     - +0.014
+     - \-
+     - \-
+     - \-
    * - r09-l2
      - 3268900
      - placement, two lanes
@@ -185,7 +195,10 @@ capacitance stay open (runs/r08_route.rst).
 Run r08-eco tries the automotive ECO stage on r08's final database, with
 the ECO's 0.06 ns of hold uncertainty in its hold figure: equivalence, the
 frozen items, routing and antennas pass, and setup, hold and slew get
-worse (runs/r08_eco_trial.rst).
+worse. Its second trial, r08-eco2, gives the repair's new nets wire
+estimates and keeps clock and weak cells out of it: setup comes to
+-0.223 ns, hold passes, and 253 slews over 1.0 ns remain
+(runs/r08_eco_trial.rst).
 
 Run r09 sets the lane count by trial: two lanes place 41,224 cells at 9.62
 cycles a classifier, against 47,198 cells at four lanes

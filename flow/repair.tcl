@@ -97,6 +97,11 @@ lassign [snapshot] cells_before nets_before
 # values serve the repair's estimates for nets it creates or splits.
 set_calibrated_rc
 global_route -start_incremental
+# Reading SPEF leaves the resizer without a parasitics source, so the nets
+# it makes were timed on bare pins (EST-0027 in run r08's round). The
+# placement source gives them the calibrated estimates and leaves the
+# extraction on every other net.
+est::set_parasitics_src placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin

@@ -265,3 +265,16 @@ Results so far
   extracted parasitics of the flow; r07: 2.792, 7.520, 3.611 and 7.500 ns;
   r05: 3.969, 7.004, 4.153 and 6.700 ns). SRAM timing rests on the
   typical-only view, so the figures are estimates.
+- DR17: closed by run r09; two lanes build and pass the bench, and CI runs
+  the workload at four lanes.
+- DR18: runs r10a to r10c chose the floorplan; run r11 places and routes
+  it globally without overflow. Detailed routing of r11 had not converged
+  when last recorded (159 violations after 16 passes), so DR18 stays open
+  until a routed and signed-off database exists.
+- DR19: run r11's global-route repair, aiming for 1.0 ns, stopped at
+  -0.009 ns; whether the routed database meets setup before its repair
+  round is not yet known.
+- DR20: every stage of run r11 ran under make, none stamped by hand.
+- DR21: run r11 placed 599 jumpers and 2,268 diodes at global route,
+  against 766 and 6,588 in r08; the count at the end of routing is not
+  yet known.

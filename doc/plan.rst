@@ -257,8 +257,8 @@ full, and so does the branch stage in which a branch ends.
 Pipeline of one fetch
 ---------------------
 
-A fetch reads one word from each of the four banks of one image, which gives
-one corner to each of the four lanes. A corner read issued at clock edge
+A fetch reads one word from each of the four banks of one image, and each
+lane takes the word of its column from one of them. A corner read issued at clock edge
 ``t`` goes through:
 
 =======  ===================  ============================================
@@ -266,7 +266,8 @@ edge     place                registered
 =======  ===================  ============================================
 t        bank SRAM            address; the data follows the falling edge
 t+1      band store           SRAM data, in capture flops by the pins
-t+2      column alignment     image select, rotation to the lanes, zeros
+t+2      column alignment     each bank's word gated by its own select,
+                              ORed onto the lanes
 t+3      lane                 coefficient times value, added to the sum
 t+4      lane                 ``256 F`` against ``threshold * N``, leaf
 t+5      lane and sequencer   stage score, stage threshold, next stage

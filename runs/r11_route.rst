@@ -78,11 +78,13 @@ a tenth of what was left (r08 ended in 51 minutes with its antenna
 rounds). The lower met1 adjustment lets global routing put more wire on
 met1 than the router can place where the logic is densest, around the
 classifier column, which is the likely cause; the violations were not
-located, since the router writes its report only at its end. The next run
-goes back to 0.2 on met1 and keeps the other two changes (a first pass
-that may overflow, 100 iterations), and spreads the centre: the alignment's
-gated words (288 nets) can be cut back by sharing the image select per
-bank between the lanes.
+located, since the router writes its report only at its end. A start with met1 back at 0.2 (commit 288dbaf with that one setting
+changed, stopped by hand) was still in the first pass's extra iterations
+after 47 of them, so the adjustment alone does not settle it: the demand
+in the centre has to come down. The alignment's gated words (288 nets
+crossing the die) can be halved by sharing each bank's image select
+between the lanes, and the classifier column's surroundings, where the
+sequencer, the lanes and the OR trees meet, are the place to look first.
 
 Not yet run at the time of writing: the end of detailed routing, the
 repair round, fill, extraction, GDS, the whole sign-off and our own checks

@@ -125,8 +125,10 @@ read_guides $build/route.guide
 set_placement_padding -global -left $place_pad -right $place_pad
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set_thread_count $route_threads
+# The violation report is written every fifth pass, so that a route that
+# does not settle shows where its violations are
 if {$step eq "detailed"} {
-    detailed_route -output_drc $reports/route.drc.rpt -verbose 1
+    detailed_route -output_drc $reports/route.drc.rpt -drc_report_iter_step 5 -verbose 1
 }
 
 # ANTENNAS AFTER DETAILED ROUTE

@@ -208,3 +208,10 @@ cell counts are not comparable with r09's; r10a and r10b ran on the r08
 outline, r10c on the outline sized for two lanes. Their cells and area at
 global route include the tree, hold buffers and antenna diodes, and r10b's
 are those of its tree stage (runs/r10_floorplan.rst).
+
+Run r11 (two lanes, spread floorplan, density 0.35) routed globally but did
+not settle in detailed routing (runs/r11_route.rst). Runs r13a to r13c
+judge the placement density at global route; r13a, at 0.25, routed with
+no violation and no antenna violation after three antenna rounds, 76
+minutes of detailed routing on 8 threads (runs/r13_route.rst). Its
+repair round and sign-off have not run yet.

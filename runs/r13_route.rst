@@ -17,9 +17,10 @@ setup after placement, ideal clocks    +0.278 ns   +0.278 ns   +0.307 ns
 setup after the tree (flow's margin)   -0.144 ns   -0.144 ns   -0.093 ns
 hold at ff after the tree              +0.050 ns   +0.050 ns   +0.049 ns
 clock gate copies, skew pads           338, 1,860  338, 1,860  339, 2,035
-first global-route pass                no extra    838         no extra
-                                       iterations  overflows
-                                                   after 100
+first global-route pass                0 overflow  838         no extra
+                                       after 13    overflows   iterations
+                                       extra       after 100
+                                       iterations
 global-route usage (met1, total)       31%, 22%    \-          41%, 30%
 wire length at global route            7.05 m      \-          8.16 m
 setup at ss, clk group, global route   -0.348 ns   \-          -0.727 ns
@@ -43,6 +44,14 @@ controls free (constraints/fde_func.sdc, MODE); the sign-off modes hold
 ``scan_en`` by case analysis, so that path was not judged further.
 
 Congestion maps: runs/r13a_congestion.png and runs/r13c_congestion.png.
+
+r13a's first global-route pass was first recorded here as needing no extra
+iterations. The rebuild of r13a from commit 75c536a on another machine
+(run r15, with the same tree figures, the same global-route slack and the
+same 2,690 diodes) logs 13 extra iterations on the first pass and 15 on the
+second, each ending with no overflow; the figure above is corrected to
+that log. The comment on the placement density in flow/settings.tcl
+repeats the old figure.
 
 Detailed route of r13a
 ----------------------

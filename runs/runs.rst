@@ -164,6 +164,36 @@ of r05.
      - 0
      - \-
      - 677,562
+   * - r13a
+     - f21ac5d
+     - detailed route
+     - 53,586
+     - -0.859
+     - -57.533
+     - -0.043
+     - 0
+     - 0
+     - \-
+   * - r14
+     - r14_spine.patch on 75c536a
+     - global route
+     - 52,327
+     - -0.561
+     - -5.127
+     - +0.036
+     - 0
+     - \-
+     - \-
+   * - r15
+     - 75c536a
+     - detailed route, sign-off on the routed database
+     - 54,126
+     - -1.515
+     - -331.8
+     - -0.312
+     - 0
+     - 0
+     - 732,042
 
 Run r05 is the first that the committed flow takes to a GDS, and the first
 whole sign-off run. Its cell count and area leave out taps, fill and the
@@ -214,4 +244,21 @@ not settle in detailed routing (runs/r11_route.rst). Runs r13a to r13c
 judge the placement density at global route; r13a, at 0.25, routed with
 no violation and no antenna violation after three antenna rounds, 76
 minutes of detailed routing on 8 threads (runs/r13_route.rst). Its
-repair round and sign-off have not run yet.
+repair round and sign-off have not run yet. Its WNS, TNS and hold in the
+table are the flow's, in the flow's SDC, at global route, and its cells are
+those at global route.
+
+Run r14 builds the clock tree from a spine of eight taps along the core
+and is judged at the tree and at global route against r13a's tree; it cut
+the latest clock arrival at ss from 8.3 to 7.1 ns and the skew pads by a
+third, but left the worst clk path 0.21 ns worse, and was not routed
+(runs/r14_spine.rst). Its figures are the flow's at global route.
+
+Run r15 rebuilds r13a from a clean checkout of 75c536a on a new machine,
+with the same figures up to global route, and routes it (9,819 s). The
+sign-off's slack, clock and electrical checks on the routed database,
+before the repair round, read setup -1.515 ns at ss, hold -0.312 ns at
+ss, clock-pin slew 181 ps at tt and 1,278 slews over 1.5 ns at ss; its WNS,
+TNS and hold in the table are those, and its cells and area are the routed
+database's standard cells with diodes, without taps and fill
+(runs/r15_signoff.rst).

@@ -240,6 +240,53 @@ picture, the settings and the pending list, found the faults below.
        jumper cannot, at a 10% ratio margin in place of 30%.
      - runs r10a and r11
 
+Fourth review
+-------------
+
+The sign-off's slack, clock and electrical checks on run r15's routed
+database, and a walk of its clock tree, found the faults below. None is
+fixed yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR22
+     - One register, ``u_integral.low_first_row``, drives the row mask of
+       about 1,150 history bits. Placement repair made it a chain of 28
+       buffers, 11.6 ns of the 12 ns period, and setup at ss misses by
+       1.5 ns on 572 endpoints.
+     - major
+     - Open. A copy of the register for each history group in the RTL,
+       kept apart in synthesis, each placed among its group.
+     - open (run r15)
+   * - DR23
+     - The tool's H-tree serves the 4:1 core badly: end clusters hang on
+       branches up to 1.6 mm away, every other branch is padded to them
+       (1,860 pads, latency 8.7 ns at ss), and the trunk's repeaters are
+       buf_6 and buf_8 that drive 200 to 270 fF on the extracted wires.
+       Hold at ss misses by 0.31 ns where those repeaters skew two lanes'
+       branches, and the derate costs most paths about half a nanosecond.
+     - major
+     - Open. A spine along the core (run r14) cut the latest arrival by
+       1.35 ns at the tree stage; its trunk wants fewer, clock-buffer
+       stages on upper metal before it is routed.
+     - open (runs r14, r15)
+   * - DR24
+     - Clock-gate copies share their enable nets, so an enable bit of the
+       variance unit reaches every copy's GATE pin across the block
+       (572.9 fF, 2.6 ns of slew at ss), and leaf clusters of 30 sinks
+       give 181 ps of clock-pin slew at tt against 150.
+     - major
+     - Open. The enable buffered for each copy when the gate is split,
+       and smaller leaf clusters.
+     - open (run r15)
+
 Results so far
 --------------
 
@@ -268,13 +315,16 @@ Results so far
 - DR17: closed by run r09; two lanes build and pass the bench, and CI runs
   the workload at four lanes.
 - DR18: runs r10a to r10c chose the floorplan; run r11 places and routes
-  it globally without overflow. Detailed routing of r11 had not converged
-  when last recorded (159 violations after 16 passes), so DR18 stays open
-  until a routed and signed-off database exists.
+  it globally without overflow. At a placement density of 0.25 (run r13a,
+  rebuilt as r15) detailed routing ends with no violation and no antenna
+  violation. DR18 stays open until a signed-off database exists.
 - DR19: run r11's global-route repair, aiming for 1.0 ns, stopped at
-  -0.009 ns; whether the routed database meets setup before its repair
-  round is not yet known.
-- DR20: every stage of run r11 ran under make, none stamped by hand.
+  -0.009 ns. The routed database of run r15 misses setup at ss by 1.515 ns
+  before its repair round, on the fan-out of DR22, which no margin
+  reaches; DR19 stays open.
+- DR20: every stage of runs r11 and r15 ran under make, none stamped by
+  hand; r15 ran from a clean checkout of 75c536a.
 - DR21: run r11 placed 599 jumpers and 2,268 diodes at global route,
-  against 766 and 6,588 in r08; the count at the end of routing is not
-  yet known.
+  against 766 and 6,588 in r08. Run r15 ends routing with 3,219 diodes on
+  1,179 nets, 1,426 of them on nets of repair_design's wire repeaters
+  (runs/r15_signoff.rst); DR21 stays open.

@@ -64,8 +64,14 @@ Causes read from the reports
 - Setup: ``u_integral.low_first_row`` drives the row mask of about 1,150
   history bits. Placement repair made it a chain of 28 buf_8 to buf_16
   through the integral unit, 11.6 ns of the 12 ns period, and the launch
-  and capture clocks part at the port buffer's repeater. This is the RTL's
-  fan-out: one register where each history group needs its own copy.
+  and capture clocks part at the port buffer's repeater. On r15's
+  placement database the history's bit columns lie apart: bit 0 of the
+  upright history's words at x = 1,100 to 1,130 um, bit 35 at x = 4,480
+  um, and the 3,454 history flops span x = 775 to 4,526 um (a query of
+  the flops' positions). Each 9-bit pixel column goes to its own bank's
+  write data, which pulls it towards that bank, and the mask register
+  reaches all four columns. This is the RTL's fan-out: one register
+  where each pixel column needs its own copy, placed with its column.
 - Hold at ss: the capture clock of ``g_lane[1].u_lane.code_1[4]`` arrives
   1.58 ns after the launch clock of ``u_sequencer.i2_coefficient_1[4]``.
   On the extracted wires, the clock repeaters that repair_clock_nets put

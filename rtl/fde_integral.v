@@ -263,7 +263,6 @@ reg [7:0] tilted_carry;
 reg [3:0] older_carry;
 reg [1:0] row_carry;
 reg [31:0] low_pixels;
-reg low_first_row;
 reg low_left_edge;
 reg low_right_edge;
 reg low_penultimate;
@@ -306,24 +305,45 @@ always @(posedge low_clk) begin
     older_carry <= older_carry_next;
     row_carry <= row_sum[10:9];
     low_pixels <= sum_pixels;
-    low_first_row <= sum_first_row;
     low_left_edge <= sum_left_edge;
     low_right_edge <= sum_right_edge;
     low_penultimate <= sum_penultimate;
 end
 
+// FIRST-ROW FLAG, ONE COPY FOR EACH PIXEL COLUMN
+// Each pixel column's history words are written to their own bank, so the
+// four columns lie apart on the die. One flag register for all four was
+// wired through about 3.4 mm of buffers and missed setup at ss by 1.5 ns
+// (design review DR22). Each column gets a copy of its own, and keep
+// stops synthesis from merging the copies back into one register.
+reg [3:0] low_first_row;
+generate
+    for (column = 0; column < 4; column = column + 1) begin : first_row_copies
+        (* keep *)
+        always @(posedge low_clk) begin
+            low_first_row[column] <= sum_first_row;
+        end
+    end
+endgenerate
+
 // HIGH HALF
 // The edge pixels have no high half, so the outside neighbours are zero here.
-wire [35:0] upright_above_high = low_first_row ? 36'd0 : upright_high_history[35:0];
-wire [35:0] tilted_above_high = low_first_row ? 36'd0 : tilted_high_history[35:0];
-wire [8:0] behind_high = low_first_row ? 9'd0 : behind_high_word;
-wire [8:0] ahead_high = low_first_row ? 9'd0 : ahead_high_word;
+// The behind word feeds column 0 and the ahead word column 3.
+wire [35:0] upright_above_high;
+wire [35:0] tilted_above_high;
+wire [35:0] older_above_high;
+wire [8:0] behind_high = low_first_row[0] ? 9'd0 : behind_high_word;
+wire [8:0] ahead_high = low_first_row[3] ? 9'd0 : ahead_high_word;
 wire [53:0] neighbours_high = {ahead_high, tilted_above_high, behind_high};
 
-wire [35:0] older_above_high;
-assign older_above_high[8:0] = low_first_row || low_left_edge ? 9'd0 : older_high_history[8:0];
-assign older_above_high[26:9] = low_first_row ? 18'd0 : older_high_history[26:9];
-assign older_above_high[35:27] = low_first_row || low_right_edge ? 9'd0 : older_high_history[35:27];
+generate
+    for (column = 0; column < 4; column = column + 1) begin : high_masks
+        wire edge_zero = (column == 0 && low_left_edge) || (column == 3 && low_right_edge);
+        assign upright_above_high[9 * column +: 9] = low_first_row[column] ? 9'd0 : upright_high_history[9 * column +: 9];
+        assign tilted_above_high[9 * column +: 9] = low_first_row[column] ? 9'd0 : tilted_high_history[9 * column +: 9];
+        assign older_above_high[9 * column +: 9] = low_first_row[column] || edge_zero ? 9'd0 : older_high_history[9 * column +: 9];
+    end
+endgenerate
 
 wire [4:0] row_before_high = low_left_edge ? 5'd0 : row_high;
 

@@ -244,8 +244,7 @@ Fourth review
 -------------
 
 The sign-off's slack, clock and electrical checks on run r15's routed
-database, and a walk of its clock tree, found the faults below. None is
-fixed yet.
+database, and a walk of its clock tree, found the faults below.
 
 .. list-table::
    :header-rows: 1
@@ -262,9 +261,9 @@ fixed yet.
        buffers, 11.6 ns of the 12 ns period, and setup at ss misses by
        1.5 ns on 572 endpoints.
      - major
-     - Open. A copy of the register for each history group in the RTL,
-       kept apart in synthesis, each placed among its group.
-     - open (run r15)
+     - The flag is held once for each pixel column (commit 2a2a1cf), and
+       synthesis keeps the four copies apart; not yet built to routing.
+     - function checks at 2a2a1cf; layout open (run r15)
    * - DR23
      - The tool's H-tree serves the 4:1 core badly: end clusters hang on
        branches up to 1.6 mm away, every other branch is padded to them

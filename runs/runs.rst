@@ -262,3 +262,8 @@ ss, clock-pin slew 181 ps at tt and 1,278 slews over 1.5 ns at ss; its WNS,
 TNS and hold in the table are those, and its cells and area are the routed
 database's standard cells with diodes, without taps and fill
 (runs/r15_signoff.rst).
+
+Run r16 places the RTL with one first-row flag for each pixel column
+(commit 2a2a1cf): the setup at ss before the placement repair goes from
+-3.795 ns on 334 endpoints to -1.431 ns on 61, and the row-mask paths are
+no longer the worst (runs/r16_place.rst). It was not routed.

@@ -263,7 +263,8 @@ database, and a walk of its clock tree, found the faults below.
      - major
      - The flag is held once for each pixel column (commit 2a2a1cf), and
        synthesis keeps the four copies apart; not yet built to routing.
-     - function checks at 2a2a1cf; layout open (run r15)
+     - function checks at 2a2a1cf; run r16 at placement (-3.795 to
+       -1.431 ns before repair); routing open
    * - DR23
      - The tool's H-tree serves the 4:1 core badly: end clusters hang on
        branches up to 1.6 mm away, every other branch is padded to them

@@ -106,9 +106,10 @@ set clock_layer met3
 # r10a) and global route read -0.30 ns after repair. At 0.35 it fills the
 # middle channel and the two inner gaps (run r10c) and read +0.04 ns, but
 # detailed routing of run r11 at 0.35 did not settle around the classifier
-# column. At 0.25 (run r13a) the logic reaches the outer gaps, met1 usage
-# at global route falls to 31% and the router's first pass needs no extra
-# iterations; 0.20 (run r13c) lengthens the wire by another 16%.
+# column. At 0.25 (run r13a, rebuilt as r15) the logic reaches the outer
+# gaps, met1 usage at global route falls to 31%, global routing ends with
+# no overflow after 13 extra iterations, and detailed routing settles;
+# 0.20 (run r13c) lengthens the wire by another 16%.
 set place_density 0.25
 set place_pad 1                      ;# sites each side
 set timing_driven 0                  ;# see flow/global_place.tcl

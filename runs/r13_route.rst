@@ -50,8 +50,8 @@ iterations. The rebuild of r13a from commit 75c536a on another machine
 (run r15, with the same tree figures, the same global-route slack and the
 same 2,690 diodes) logs 13 extra iterations on the first pass and 15 on the
 second, each ending with no overflow; the figure above is corrected to
-that log. The comment on the placement density in flow/settings.tcl
-repeats the old figure.
+that log, and so is the comment on the placement density in
+flow/settings.tcl.
 
 Detailed route of r13a
 ----------------------

@@ -256,8 +256,8 @@ database, and a walk of its clock tree, found the faults below.
      - Fix
      - Covered by
    * - DR22
-     - One register, ``u_integral.low_first_row``, drives the row mask of
-       about 1,150 history bits. Placement repair made it a chain of 28
+     - One register, ``u_integral.low_first_row``, masks about 130 bits of the
+       history's oldest words. Placement repair made it a chain of 28
        buffers, 11.6 ns of the 12 ns period, and setup at ss misses by
        1.5 ns on 572 endpoints.
      - major

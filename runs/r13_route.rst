@@ -8,27 +8,27 @@ three starts at global route, each a full flow from synthesis on 8 threads
 at commit b6ab803 with one or two settings changed, and takes the first to
 detailed routing.
 
-=====================================  ==========  ==========  ==========
-figure                                 r13a        r13b        r13c
-=====================================  ==========  ==========  ==========
-placement density                      0.25        0.25        0.20
-global-route adjustments met1..met4    .15 .1 0 0  .3 .2 .1 .1  .3 .2 .1 .1
-setup after placement, ideal clocks    +0.278 ns   +0.278 ns   +0.307 ns
-setup after the tree (flow's margin)   -0.144 ns   -0.144 ns   -0.093 ns
-hold at ff after the tree              +0.050 ns   +0.050 ns   +0.049 ns
-clock gate copies, skew pads           338, 1,860  338, 1,860  339, 2,035
-first global-route pass                0 overflow  838         no extra
-                                       after 13    overflows   iterations
-                                       extra       after 100
+=====================================  ============  ============  ============
+figure                                 r13a          r13b          r13c
+=====================================  ============  ============  ============
+placement density                      0.25          0.25          0.20
+global-route adjustments met1..met4    .15 .1 0 0    .3 .2 .1 .1   .3 .2 .1 .1
+setup after placement, ideal clocks    +0.278 ns     +0.278 ns     +0.307 ns
+setup after the tree (flow's margin)   -0.144 ns     -0.144 ns     -0.093 ns
+hold at ff after the tree              +0.050 ns     +0.050 ns     +0.049 ns
+clock gate copies, skew pads           338, 1,860    338, 1,860    339, 2,035
+first global-route pass                0 overflow    838           no extra
+                                       after 13      overflows     iterations
+                                       extra         after 100
                                        iterations
-global-route usage (met1, total)       31%, 22%    \-          41%, 30%
-wire length at global route            7.05 m      \-          8.16 m
-setup at ss, clk group, global route   -0.348 ns   \-          -0.727 ns
-worst setup in the flow's SDC          -0.859 ns   \-          -0.727 ns
-hold at ff after global route          -0.043 ns   \-          -0.011 ns
-antenna diodes at global route         2,690       \-          4,270
-cells at global route                  53,586      \-          56,250
-=====================================  ==========  ==========  ==========
+global-route usage (met1, total)       31%, 22%      \-            41%, 30%
+wire length at global route            7.05 m        \-            8.16 m
+setup at ss, clk group, global route   -0.348 ns     \-            -0.727 ns
+worst setup in the flow's SDC          -0.859 ns     \-            -0.727 ns
+hold at ff after global route          -0.043 ns     \-            -0.011 ns
+antenna diodes at global route         2,690         \-            4,270
+cells at global route                  53,586        \-            56,250
+=====================================  ============  ============  ============
 
 r13b was stopped in its second global-route pass (iteration 83 of 100),
 after its repair had started from a hold of -3.9 ns at ff on the

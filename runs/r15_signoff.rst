@@ -61,8 +61,9 @@ Sign-off on the routed database
 Causes read from the reports
 ----------------------------
 
-- Setup: ``u_integral.low_first_row`` drives the row mask of about 1,150
-  history bits. Placement repair made it a chain of 28 buf_8 to buf_16
+- Setup: ``u_integral.low_first_row`` masks about 130 bits of the
+  history's oldest words (RTL: three 36-bit words and two 9-bit
+  neighbours). Placement repair made it a chain of 28 buf_8 to buf_16
   through the integral unit, 11.6 ns of the 12 ns period, and the launch
   and capture clocks part at the port buffer's repeater. On r15's
   placement database the history's bit columns lie apart: bit 0 of the

@@ -1,5 +1,5 @@
 r07: clock gates split by span, a completed ECO round, GDS and whole sign-off
-============================================================================
+=============================================================================
 
 Flow of commit e27d619, 8 threads, from the placement of r06 (the
 placement stages did not change). The tree, global route and detailed

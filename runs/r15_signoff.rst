@@ -98,3 +98,17 @@ repair stopped at -1.436 ns in the flow's own SDC, whose worst endpoint is
 the flow-only ``scan_en`` bound into ``u_regs.held_wdata[6]/SCE``; 150 hold
 buffers, 77 repair buffers, 127 resized cells; 509 cells new, moved or
 resized, 698 nets rerouted.
+
+Its detailed route of the 698 rerouted nets did not settle. Violations
+after each pass::
+
+   13647 4079 3356 691 300 190 124 99 88 88 81 80
+
+From the ninth pass on, each pass took 8 to 13 minutes on about one core
+of 8 (cpu 13 min 59 s against 12 min 56 s elapsed on the twelfth), the
+remaining violations lying in a few places. The round was stopped in its
+thirteenth pass, 82 minutes after it started, so no repaired, filled or
+streamed database exists, and the whole sign-off, its GDS checks (DRC,
+LVS, IR drop) and our own checks on a final database were not run in this
+session. Where the last violations lie was not read: the router writes
+its report only at the end of the stage.

@@ -260,8 +260,9 @@ sign-off's slack, clock and electrical checks on the routed database,
 before the repair round, read setup -1.515 ns at ss, hold -0.312 ns at
 ss, clock-pin slew 181 ps at tt and 1,278 slews over 1.5 ns at ss; its WNS,
 TNS and hold in the table are those, and its cells and area are the routed
-database's standard cells with diodes, without taps and fill
-(runs/r15_signoff.rst).
+database's standard cells with diodes, without taps and fill. Its repair
+round's reroute stalled at 80 violations after 12 passes and was stopped,
+so r15 has no final database (runs/r15_signoff.rst).
 
 Run r16 places the RTL with one first-row flag for each pixel column
 (commit 2a2a1cf): the setup at ss before the placement repair goes from

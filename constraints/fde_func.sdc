@@ -74,8 +74,15 @@ set_output_delay {*}$register_outside -min 0.0 [get_ports {scan_out[7]}]
 # Both test controls are static in every mode, so in the flow they start at
 # the clock edge. A functional budget on them would send setup repair after
 # the scan enables and the reset bypass paths of every flop.
+# Timed against the clk edge alone, scan_en into reg_clk's flops got the
+# 4 ns between clk's edge at 36 ns and reg_clk's at 40 ns, and the repair
+# round of run r15 spent itself on that flow-only path (-1.436 ns at
+# u_regs.held_wdata[6]/SCE). The controls are bounded instead by one core
+# clock period to every pin, as the resets are below.
 if {[info exists ::flow_test_free]} {
     set_input_delay {*}$outside 0.0 [get_ports {test_mode scan_en}]
+    # Static test controls: one core clock period from the port, whichever clock captures
+    set_max_delay 12.0 -ignore_clock_latency -from [get_ports {test_mode scan_en}]
 }
 
 # CROSSINGS

@@ -11,6 +11,41 @@ set_calibrated_rc
 set_placement_padding -global -left $place_pad -right $place_pad
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
+# REGISTERS AT THEIR LOADS
+# The integral's first-row flag is held once for each pixel column, so that
+# each copy drives only the row masks of its own column. Global placement is
+# not timing driven, and in run r16 it put the four copies side by side at
+# x about 1,250 um, not among the columns 3.4 mm apart that they mask. Each
+# register named in placed_at_loads starts at the centre of its loads, before
+# repair buffers its net; legalization below moves it to the nearest site.
+set block [ord::get_db_block]
+set moved 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set wanted 0
+    foreach pattern $placed_at_loads { if {[string match $pattern $name]} { set wanted 1 } }
+    if {!$wanted || [$inst findITerm Q] eq "NULL"} continue
+    set net [[$inst findITerm Q] getNet]
+    if {$net eq "NULL"} continue
+    set sx 0
+    set sy 0
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set box [[$iterm getInst] getBBox]
+        incr sx [expr {([$box xMin] + [$box xMax]) / 2}]
+        incr sy [expr {([$box yMin] + [$box yMax]) / 2}]
+        incr loads
+    }
+    if {!$loads} continue
+    set x [expr {$sx / $loads}]
+    set y [expr {$sy / $loads}]
+    puts [format "%s: %d loads, moved from %.1f %.1f to %.1f %.1f um" $name $loads         [ord::dbu_to_microns [lindex [$inst getLocation] 0]] [ord::dbu_to_microns [lindex [$inst getLocation] 1]]         [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    $inst setLocation $x $y
+    incr moved
+}
+if {!$moved} { error "no register matches placed_at_loads ($placed_at_loads)" }
+
 # SCAN CHAINS
 source flow/scan_stitch.tcl
 

@@ -152,7 +152,10 @@ global_route -end_incremental -congestion_report_file $reports/repair.congestion
 
 # DETAILED ROUTE
 set_thread_count $route_threads
-detailed_route -output_drc $reports/repair.drc.rpt -verbose 1
+# The violation report is written every fifth pass, so that a reroute that
+# does not settle shows where its violations are
+detailed_route -output_drc $reports/repair.drc.rpt -drc_report_iter_step 5 \
+    -droute_end_iter $repair_route_iterations -verbose 1
 # Antenna repair stopped with EST-0104 in a session with estimated
 # parasitics (run r03); this one holds extracted ones. Should it stop, the
 # round ends there and the summary says so, and the antenna check lists
@@ -166,7 +169,7 @@ while {[check_antennas] && $rounds < $antenna_route_rounds} {
         break
     }
     connect_supplies
-    detailed_route -output_drc $reports/repair.drc.rpt -verbose 1
+    detailed_route -output_drc $reports/repair.drc.rpt -droute_end_iter $repair_route_iterations -verbose 1
     incr rounds
 }
 check_antennas -report_file $reports/repair.antennas.rpt

@@ -114,6 +114,9 @@ set place_density 0.25
 set place_pad 1                      ;# sites each side
 set timing_driven 0                  ;# see flow/global_place.tcl
 set setup_margin 0.3                 ;# ns, see the tree and routing margins
+# Registers held once for each column of the logic they drive start at the
+# centre of their loads, see flow/place.tcl
+set placed_at_loads {u_integral.low_first_row*}
 set repair_buffer_gain 4.0
 set sram_driver sky130_fd_sc_hd__buf_8
 set sram_driver_reach 20.0           ;# um from an SRAM address or mask pin to its driver

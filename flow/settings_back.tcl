@@ -12,7 +12,10 @@ set layer_rc_scale(ff) {resistance 1.29 capacitance 1.53}
 # CLOCK TREE
 set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 set clock_root_buffer sky130_fd_sc_hd__clkbuf_16
-set clock_cluster_size 30
+# With clusters of 30 sinks on one clkbuf_16, 1,489 clock pins read 150 to
+# 181 ps of slew at tt in run r15 against the specification's 150 ps; the
+# slew grows with the leaf net's load, so 20 sinks take a third of it off.
+set clock_cluster_size 20
 set clock_cluster_diameter 100.0     ;# um
 set sram_clock_buffer sky130_fd_sc_hd__clkbuf_8
 set clock_pad_cell sky130_fd_sc_hd__clkbuf_2
@@ -60,6 +63,10 @@ set antenna_ratio_margin 10
 # DETAILED ROUTE
 set route_threads 8
 set antenna_route_rounds 3
+# The repair round's reroute of run r15 came down to 80 shorts and spacing
+# violations after 12 passes of 8 to 13 minutes each on about one core, and
+# was stopped. It is bounded, and what it leaves stands in its report.
+set repair_route_iterations 20
 
 # FINISH
 set fill_cells {

@@ -71,18 +71,20 @@ set_input_delay {*}$register_outside -max 4.8 [get_ports {scan_in[7]}]
 set_input_delay {*}$register_outside -min 0.0 [get_ports {scan_in[7]}]
 set_output_delay {*}$register_outside -max 5.4 [get_ports {scan_out[7]}]
 set_output_delay {*}$register_outside -min 0.0 [get_ports {scan_out[7]}]
-# Both test controls are static in every mode, so in the flow they start at
-# the clock edge. A functional budget on them would send setup repair after
-# the scan enables and the reset bypass paths of every flop.
-# Timed against the clk edge alone, scan_en into reg_clk's flops got the
-# 4 ns between clk's edge at 36 ns and reg_clk's at 40 ns, and the repair
-# round of run r15 spent itself on that flow-only path (-1.436 ns at
-# u_regs.held_wdata[6]/SCE). The controls are bounded instead by one core
-# clock period to every pin, as the resets are below.
+# Both test controls are static in every mode. A functional budget on them
+# would send setup repair after the scan enables and the reset bypass paths
+# of every flop. Timed from the clk edge, scan_en into reg_clk's flops got the 4 ns between
+# clk's edge at 36 ns and reg_clk's at 40 ns, and the repair round of run
+# r15 spent itself on that flow-only path (-1.436 ns at
+# u_regs.held_wdata[6]/SCE). A 12 ns bound from the ports instead counted
+# the reference register's 8.7 ns clock arrival into every path and failed
+# 13,194 endpoints by up to 6.3 ns (a trial on r15's routed database). The
+# sign-off holds both controls constant in each mode, so no setup check
+# reaches them there, and the flow drops their setup checks too.
 if {[info exists ::flow_test_free]} {
     set_input_delay {*}$outside 0.0 [get_ports {test_mode scan_en}]
-    # Static test controls: one core clock period from the port, whichever clock captures
-    set_max_delay 12.0 -ignore_clock_latency -from [get_ports {test_mode scan_en}]
+    # Static test controls: held for the whole of a mode, no setup relation to any clock edge
+    set_false_path -setup -from [get_ports {test_mode scan_en}]
 }
 
 # CROSSINGS

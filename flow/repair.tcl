@@ -151,6 +151,10 @@ puts "repair: $changed_cells cells new, moved or resized; [llength $touched] net
 global_route -end_incremental -congestion_report_file $reports/repair.congestion.rpt
 
 # DETAILED ROUTE
+# The repair round's reroute of run r15 came down to 80 shorts and spacing
+# violations after 12 passes of 8 to 13 minutes each on about one core, and
+# was stopped. It is bounded, and what it leaves stands in its report.
+set repair_route_iterations 20
 set_thread_count $route_threads
 # The violation report is written every fifth pass, so that a reroute that
 # does not settle shows where its violations are

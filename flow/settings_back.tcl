@@ -63,10 +63,6 @@ set antenna_ratio_margin 10
 # DETAILED ROUTE
 set route_threads 8
 set antenna_route_rounds 3
-# The repair round's reroute of run r15 came down to 80 shorts and spacing
-# violations after 12 passes of 8 to 13 minutes each on about one core, and
-# was stopped. It is bounded, and what it leaves stands in its report.
-set repair_route_iterations 20
 
 # FINISH
 set fill_cells {

@@ -153,8 +153,15 @@ global_route -end_incremental -congestion_report_file $reports/repair.congestion
 # DETAILED ROUTE
 # The repair round's reroute of run r15 came down to 80 shorts and spacing
 # violations after 12 passes of 8 to 13 minutes each on about one core, and
-# was stopped. It is bounded, and what it leaves stands in its report.
-set repair_route_iterations 20
+# was stopped. Two trials on r15's routed database then read its violation
+# report: after five passes 153 violations were left, and they lay in two
+# spots at the corners of the classifier SRAM of the north row (x 2,300 to
+# 2,450 um and 3,050 um, y 800 to 900 um), where the global route is
+# densest. Two sites of padding on each new and resized cell left 209 there
+# after five passes, not fewer, and is not used. The reroute and its
+# antenna round are bounded, and what they leave stands in the report.
+set repair_route_iterations 8
+set antenna_route_rounds 1
 set_thread_count $route_threads
 # The violation report is written every fifth pass, so that a reroute that
 # does not settle shows where its violations are

@@ -287,6 +287,48 @@ database, and a walk of its clock tree, found the faults below.
        and smaller leaf clusters.
      - open (run r15)
 
+Fifth review
+------------
+
+Run r17's placement, tree and global route (the RTL of commit 2a2a1cf),
+and two trials of the repair round on run r15's routed database, found the
+faults below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR25
+     - The integral's low half is added as a 9-bit ripple of maj3 cells
+       behind the row mask of ``u_integral.sum_first_row``: 8.7 ns at ss
+       on the synthesized netlist alone, 11.1 ns after the tree, the
+       worst path of r17 from the tree on. ABC's own worst path is a
+       lane's product sum at 8.02 ns, and it recovers area on every
+       other path up to that delay; a 6 ns target gives the same
+       netlist. One flag register also masks 126 low-half bits
+       through three fan-out buffers.
+     - major
+     - Open. The halves' adders written as parallel-prefix adders in the
+       RTL or kept from ABC's area recovery, and the low flag held once
+       for each column as DR22 did for the high half.
+     - open (run r17)
+   * - DR26
+     - The repair round's reroute does not settle: the nets of its new
+       buffers cross the two densest spots of the global route, at the
+       corners of the north row's classifier SRAM, and after five passes
+       140 of 153 violations lie there, each pass then taking 8 to 13
+       minutes on about one core. Padding the new cells does not help.
+     - major
+     - Open. The round is bounded (8 passes, one antenna round) and its
+       violation report read; the routed database must need less
+       repair, and the logic around the classifier column less density.
+     - open (trials on r15, run r17)
+
 Results so far
 --------------
 

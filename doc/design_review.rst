@@ -307,15 +307,19 @@ faults below.
      - The integral's low half is added as a 9-bit ripple of maj3 cells
        behind the row mask of ``u_integral.sum_first_row``: 8.7 ns at ss
        on the synthesized netlist alone, 11.1 ns after the tree, the
-       worst path of r17 from the tree on. ABC's own worst path is a
-       lane's product sum at 8.02 ns, and it recovers area on every
-       other path up to that delay; a 6 ns target gives the same
-       netlist. One flag register also masks 126 low-half bits
-       through three fan-out buffers.
+       worst path of r17 from the tree on. Yosys hands ABC the adder
+       map's Kogge-Stone carries, and ABC's ``&nf`` mapper turns them
+       into the ripple: the same 3-operand 11-bit add alone maps to 16
+       maj3 cells even at a 2 ns target (2.67 ns in ABC's model), and to
+       one maj3 at 2.04 ns with ``dch`` and ``map``. One flag register
+       also masks 126 low-half bits through three fan-out buffers.
      - major
-     - Open. The halves' adders written as parallel-prefix adders in the
-       RTL or kept from ABC's area recovery, and the low flag held once
-       for each column as DR22 did for the high half.
+     - Open. On the whole design, ``dch`` and ``map`` in place of
+       ``&nf`` take this path from 8.72 to 8.04 ns unloaded, but the
+       cells from 38,079 to 46,337 and the lane sum from 8.82 to
+       8.91 ns (synthesis trials, not committed). To choose: that
+       mapper, the integral mapped on its own, or the low flag held
+       once for each column as DR22 did for the high half.
      - open (run r17)
    * - DR26
      - The repair round's reroute does not settle: the nets of its new

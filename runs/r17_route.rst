@@ -65,11 +65,23 @@ half's row mask into a 9-bit ripple carry of ``maj3`` cells, 0.7 to 0.8 ns
 each at ss, to ``u_integral.upright_carry[4]``: 11.1 ns from the clock
 pin. On the synthesized netlist alone (no wire, ideal clock, one static
 timing query at ss) the same logic takes 8.7 ns. ABC reports its own worst
-path at 8.02 ns, a lane's product sum, and recovers area on every other
-path up to that delay, so the integral's halves became ripple chains;
-with a delay target of 6 ns instead of 8 ns ABC gave the same netlist,
-bit for bit (a synthesis trial, not committed). This is design review
-DR25.
+path at 8.02 ns, a lane's product sum. Synthesis trials, none
+committed, each timed on its netlist alone at ss with ideal clocks:
+
+- a delay target of 6 ns instead of 8 ns: the same netlist, bit for bit;
+- one area-flow round instead of four (``&nf -F 1``, no downsizing): this
+  path 9.01 ns, ABC's area 18% larger;
+- the same 3-operand 11-bit add in a module of its own: Yosys hands ABC
+  the adder map's Kogge-Stone carries (its log names the template), and
+  ABC's ``&nf`` maps them to 16 maj3 cells even at a 2 ns target (2.67 ns
+  in ABC's model); ``dch`` and ``map`` in its place give one maj3 and
+  2.04 ns;
+- ``dch -f`` and ``map`` on the whole design: this path 8.04 ns, a lane's
+  sum 8.91 ns (8.82 before), 46,337 cells against 38,079.
+
+So ABC's mapper, not the RTL or the adder map, makes the ripple, and the
+one mapper that keeps the carries costs 8,000 cells. This is design
+review DR25.
 
 Repair-round trials on r15's routed database
 --------------------------------------------

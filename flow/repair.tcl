@@ -159,8 +159,9 @@ global_route -end_incremental -congestion_report_file $reports/repair.congestion
 # 2,450 um and 3,050 um, y 800 to 900 um), where the global route is
 # densest. Two sites of padding on each new and resized cell left 209 there
 # after five passes, not fewer, and is not used. The reroute and its
-# antenna round are bounded, and what they leave stands in the report.
-set repair_route_iterations 8
+# antenna round are bounded to the five passes that did most of the work
+# in both trials, and what they leave stands in the report.
+set repair_route_iterations 5
 set antenna_route_rounds 1
 set_thread_count $route_threads
 # The violation report is written every fifth pass, so that a reroute that

@@ -331,6 +331,8 @@ faults below.
      - Open. The round is bounded (8 passes, one antenna round) and its
        violation report read; the routed database must need less
        repair, and the logic around the classifier column less density.
+       Run r17's own first route also ended its last 17 passes in one
+       70 by 55 um box at the corner of that SRAM, where cells cover 36%.
      - open (trials on r15, run r17)
 
 Results so far

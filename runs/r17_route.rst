@@ -4,11 +4,13 @@ r17: the RTL of commit 2a2a1cf routed, with the flow changes read from r15
 What was run
 ------------
 
-``make gds`` on 8 threads in the build folder of r15, from the working
-tree of commit 92b2b70 (RTL of 2a2a1cf, DR22). Every stage from synthesis
+``make gds`` on 8 threads in the build folder of r15, with the stage
+inputs of commit 8e7935d (RTL of 2a2a1cf, DR22); later commits change
+only the repair stage and documents. Every stage from synthesis
 on ran again under make, since the RTL and the SDC changed: synthesis
 63 s, floorplan 12 s, grid 27 s, global placement 49 s, placement 320 s,
-tree 921 s, global route 1,326 s, detailed route DETAILED_S.
+tree 921 s, global route 1,326 s; detailed routing had not finished when
+the session ended (below).
 
 Flow changes against r15, each from a cause read in r15 or r16:
 
@@ -115,3 +117,34 @@ where the global route is densest; 92 of the 153 are on met1. Padding
 the new and resized cells did not help (209 after five passes, 137 of
 them in the same spots) and is not used. Trial 1 was stopped in its
 tenth pass and trial 2 in its eighth.
+
+Detailed route
+--------------
+
+The detailed route of r17 converged, but slowly, and its first antenna
+round did not settle before the session ended. Violations after each pass
+of the first route::
+
+   67567 36863 33156 4596 1194 636 523 401 335 323 209 171 127 127 127
+   127 115 577 118 63 33 29 29 29 29 29 29 10 10 3 3 3 0
+
+about 9,000 s by the router's own timers. The violation reports of every
+fifth pass place them in one spot: 401 of 636 after the fifth pass, and
+every one from the fifteenth on (127, 33, 29, 3), in a box of 70 by 55 um
+at x = 2,329 to 2,398 um, y = 839 to 893 um, just outside the south-west
+corner of the north row's classifier SRAM (``u_classifiers.u_low``, from
+x = 2,394 um, y = 895 um). Cells cover 36% of that box (a query of the
+global-route database), so the wires, not the cells, crowd it: the
+channel's horizontal routes turn there into the gap beside the
+classifier column. It is the first of the two spots of the repair-round
+trials on r15.
+
+The antenna check then found 271 nets (353 pins) over the ratio; the
+repair placed 557 diodes and 58 jumpers, and the reroute went::
+
+   12866 3368 2607 495 296 248 221 218 215 210 196 196 191 184
+
+It was still running in its fifteenth pass when the session ended, so
+r17 has no routed database: no repair round, final database, GDS or
+sign-off run on it. Where the antenna round's violations lie was not
+read (the router writes that report at the end of the stage).

@@ -194,6 +194,16 @@ of r05.
      - 0
      - 0
      - 732,042
+   * - r17
+     - 8e7935d
+     - global route; detailed route not finished
+     - 53,972
+     - -0.122
+     - -0.227
+     - -0.001
+     - 0
+     - \-
+     - 729,742
 
 Run r05 is the first that the committed flow takes to a GDS, and the first
 whole sign-off run. Its cell count and area leave out taps, fill and the
@@ -268,3 +278,13 @@ Run r16 places the RTL with one first-row flag for each pixel column
 (commit 2a2a1cf): the setup at ss before the placement repair goes from
 -3.795 ns on 334 endpoints to -1.431 ns on 61, and the row-mask paths are
 no longer the worst (runs/r16_place.rst). It was not routed.
+
+Run r17 routes the RTL of commit 2a2a1cf with the flow changes read from
+r15 (flag copies started at their loads, leaf clusters of 20, no setup
+check on the test controls in the flow). Its WNS, TNS, hold and cells are
+the flow's at global route. The first detailed route converged after 33
+passes, all late violations in one spot at the south-west corner of the
+north row's classifier SRAM; its first antenna round was still rerouting
+(184 violations after 15 passes) when the session ended, so r17 has no
+routed database. The worst path from the tree on is the integral's low
+half, a maj3 ripple that ABC's mapper makes (DR25, runs/r17_route.rst).

@@ -126,6 +126,63 @@ foreach inst $macros {
     lappend boxes [list $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 
+# CLASSIFIER CORNERS
+# The detailed routes of runs r15 and r17 settled everywhere but at the
+# corners where the middle channel meets the gaps beside the classifier
+# column: channel wires turn there into the gap and meet the SRAM's clock,
+# select and address pins, and cells covered 36% of the box. A hard
+# placement blockage at each of those corners leaves the met1 and met2
+# tracks to the wires (design review DR26).
+lassign $corner_blockage_out out_x out_y
+set corner_boxes {}
+foreach name $corner_blockage_macros {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { error "corner blockage: no instance $name" }
+    set box [$inst getBBox]
+    set x1 [microns [$box xMin]]
+    set x2 [microns [$box xMax]]
+    # The corners that face the middle channel: the south edge of the
+    # north row, the north edge of the south row
+    if {[$inst getOrient] eq [dict get $macro_orient north]} {
+        set y_edge [microns [$box yMin]]
+        set ys [list [expr {$y_edge - $out_y}] $y_edge]
+    } else {
+        set y_edge [microns [$box yMax]]
+        set ys [list $y_edge [expr {$y_edge + $out_y}]]
+    }
+    foreach xs [list [list [expr {$x1 - $out_x}] [expr {$x1 + $corner_blockage_in}]] \
+                     [list [expr {$x2 - $corner_blockage_in}] [expr {$x2 + $out_x}]]] {
+        lassign $xs bx1 bx2
+        lassign $ys by1 by2
+        odb::dbBlockage_create $block [units $bx1] [units $by1] [units $bx2] [units $by2]
+        lappend corner_boxes [list [units $bx1] [units $by1] [units $bx2] [units $by2]]
+        puts [format "placement blockage %.1f %.1f %.1f %.1f at a corner of %s" $bx1 $by1 $bx2 $by2 $name]
+    }
+}
+# The rows are cut at each box as they are at the SRAM halos, so that the
+# taps go to the ends of the cut rows and none sits inside a box
+foreach box $corner_boxes {
+    lassign $box bx1 by1 bx2 by2
+    foreach row [$block getRows] {
+        set rb [$row getBBox]
+        if {[$rb yMax] <= $by1 || [$rb yMin] >= $by2 || [$rb xMax] <= $bx1 || [$rb xMin] >= $bx2} continue
+        set name [$row getName]
+        set site [$row getSite]
+        set pitch [$site getWidth]
+        set orient [$row getOrient]
+        set x0 [$rb xMin]
+        set y0 [$rb yMin]
+        set x_end [$rb xMax]
+        odb::dbRow_destroy $row
+        # West part up to the box, east part from the box, on whole sites
+        set west [expr {($bx1 - $x0) / $pitch}]
+        if {$west > 0} { odb::dbRow_create $block ${name}_w $site $x0 $y0 $orient HORIZONTAL $west $pitch }
+        set east_x [expr {$x0 + (($bx2 - $x0 + $pitch - 1) / $pitch) * $pitch}]
+        set east [expr {($x_end - $east_x) / $pitch}]
+        if {$east > 0} { odb::dbRow_create $block ${name}_e $site $east_x $y0 $orient HORIZONTAL $east $pitch }
+    }
+}
+
 # SUPPLIES
 add_global_connection -net $power_net -pin_pattern {^(VPWR|VPB|vccd1)$} -power
 add_global_connection -net $ground_net -pin_pattern {^(VGND|VNB|vssd1)$} -ground

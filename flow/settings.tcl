@@ -69,6 +69,14 @@ set macro_search_rows 8
 set macro_orient {north R0 south MX}
 set macro_columns 5
 
+# Placement blockages at the classifier SRAMs' corners that face the
+# middle channel, where runs r15 and r17 left their last routing
+# violations (in r17 a 70 x 55 um box beside the north SRAM's south-west
+# corner), see flow/floorplan.tcl
+set corner_blockage_macros {u_classifiers.u_low.u_macro u_classifiers.u_high.u_macro}
+set corner_blockage_out {70.0 60.0}  ;# um beyond the SRAM's side and channel edges
+set corner_blockage_in 20.0          ;# um along the channel edge under the SRAM
+
 # PINS
 # The pixel pins sit over the gap between U1 and C0. The south group is
 # centred under C1 with the register port to the west and detections to the

@@ -158,10 +158,13 @@ global_route -end_incremental -congestion_report_file $reports/repair.congestion
 # spots at the corners of the classifier SRAM of the north row (x 2,300 to
 # 2,450 um and 3,050 um, y 800 to 900 um), where the global route is
 # densest. Two sites of padding on each new and resized cell left 209 there
-# after five passes, not fewer, and is not used. The reroute and its
-# antenna round are bounded to the five passes that did most of the work
-# in both trials, and what they leave stands in the report.
-set repair_route_iterations 5
+# after five passes, not fewer, and is not used. Run r18 keeps cells out
+# of those corners (flow/floorplan.tcl): its five passes took 1 to 3
+# minutes each and left 90 violations, 12,422 after the first, still
+# falling. The reroute and its antenna round are bounded to 20 passes, so
+# that a route that settles does, and one that stalls stops with its
+# violations in the report.
+set repair_route_iterations 20
 set antenna_route_rounds 1
 set_thread_count $route_threads
 # The violation report is written every fifth pass, so that a reroute that

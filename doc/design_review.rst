@@ -317,10 +317,16 @@ faults below.
      - Open. On the whole design, ``dch`` and ``map`` in place of
        ``&nf`` take this path from 8.72 to 8.04 ns unloaded, but the
        cells from 38,079 to 46,337 and the lane sum from 8.82 to
-       8.91 ns (synthesis trials, not committed). To choose: that
-       mapper, the integral mapped on its own, or the low flag held
-       once for each column as DR22 did for the high half.
-     - open (run r17)
+       8.91 ns (synthesis trials, not committed). Trial r18b maps the
+       integral alone that way (runs/r18b_integral_abc.patch): the
+       path falls from 9.15 to 7.95 ns on the netlist alone for 772
+       more cells, but at global route the sequencer's address path
+       (``u_sequencer.gen_index`` to ``f1_address``, +0.03 ns in r18)
+       took the worst place at -0.416 ns, against r18's -0.224 ns, so
+       the patch is not committed. Still to choose: the integral's own
+       mapping together with a fix of that address path, or the low flag
+       held once for each column as DR22 did for the high half.
+     - open (runs r17, r18b)
    * - DR26
      - The repair round's reroute does not settle: the nets of its new
        buffers cross the two densest spots of the global route, at the
@@ -328,12 +334,17 @@ faults below.
        140 of 153 violations lie there, each pass then taking 8 to 13
        minutes on about one core. Padding the new cells does not help.
      - major
-     - Open. The round is bounded (8 passes, one antenna round) and its
-       violation report read; the routed database must need less
-       repair, and the logic around the classifier column less density.
-       Run r17's own first route also ended its last 17 passes in one
+     - Run r17's own first route also ended its last 17 passes in one
        70 by 55 um box at the corner of that SRAM, where cells cover 36%.
-     - open (trials on r15, run r17)
+       Commit 8c80a8b keeps cells out of the four classifier SRAM
+       corners that face the middle channel (90 x 60 um blockages, rows
+       cut). Run r18's first route then reached no violation after 10
+       passes in 42 minutes (r17: 33 passes, 2 h 35 min), each of its
+       three antenna rounds settled to none, and the repair round's
+       passes took 1 to 3 minutes each (90 violations left after five),
+       so the round's bound is raised to 20 passes.
+     - closed for the first route by run r18; the repair round's
+       reroute is judged in runs/r18_route.rst
 
 Results so far
 --------------

@@ -204,6 +204,26 @@ of r05.
      - 0
      - \-
      - 729,742
+   * - r18nr
+     - 8c80a8b
+     - routed, no repair round; GDS; whole sign-off
+     - 54,190
+     - -0.904
+     - -9.991
+     - -0.093
+     - 0
+     - 0
+     - 728,938
+   * - r18
+     - 8c80a8b, repair bound of the next commit
+     - final, GDS; sign-off slack, clocks, electrical and antenna groups
+     - 54,565
+     - -0.711
+     - -3.391
+     - +0.038
+     - 0
+     - 0
+     - 733,033
 
 Run r05 is the first that the committed flow takes to a GDS, and the first
 whole sign-off run. Its cell count and area leave out taps, fill and the
@@ -288,3 +308,13 @@ north row's classifier SRAM; its first antenna round was still rerouting
 (184 violations after 15 passes) when the session ended, so r17 has no
 routed database. The worst path from the tree on is the integral's low
 half, a maj3 ripple that ABC's mapper makes (DR25, runs/r17_route.rst).
+
+Run r18 keeps cells out of the four classifier SRAM corners that face the
+middle channel (DR26). Its first detailed route reached no violation after
+10 passes in 42 minutes, its three antenna rounds settled, and its repair
+round's reroute reached none after 9 passes. r18nr is its routed database
+taken to a GDS without the repair round and judged by a whole sign-off run
+(its figures in the row); r18 is the repaired database, whose figures are
+the flow's own extraction (runs/r18_route.rst). Trial r18b, the integral
+mapped by its own ABC script (DR25), went to global route only.
+

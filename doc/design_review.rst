@@ -346,6 +346,47 @@ faults below.
      - closed for the first route by run r18; the repair round's
        reroute is judged in runs/r18_route.rst
 
+Sixth review
+------------
+
+Run r18's final database and the own checks on it found the faults below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR27
+     - Two address pins of ``u_band.u_upright_0`` (``addr1[5]``,
+       ``addr1[6]``) are driven by a clkbuf_1 on the final database, not
+       by the placement's buf_8: 0.256 ns at ss against the 0.15 ns that
+       the flow holds them to. The placed database met DR8; a repair after
+       placement put the weak cell there.
+     - major
+     - Open. The SRAM pin drivers held from resizing and buffering after
+       placement, or the repair rounds told the pins' limit.
+     - review checks, DR8 (run r18)
+   * - DR28
+     - ``u_classifiers.u_low.u_macro/dout0[25]`` drives its one cell
+       40.8 um away on the final database (reach 30 um), where the placed
+       database passed the floorplan check.
+     - minor
+     - Open. Which stage moved or replaced the load was not read.
+     - floorplan check (run r18)
+   * - DR29
+     - The ECO headroom check crashed on its bad bound (a port, then a
+       pin without a net, among the pins over the limit) instead of
+       failing on the bound; a real run with such a pin would have
+       stopped the same way.
+     - minor
+     - The check names a port's net through the database and counts a
+       pin without a net on its own; the bad bound is then rejected.
+     - ``make bounds-bad`` (run r18)
+
 Results so far
 --------------
 

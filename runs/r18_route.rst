@@ -6,8 +6,8 @@ What was run
 
 ``make route`` and then ``make gds`` on 8 threads in the main build
 folder, with the stage inputs of commit 8c80a8b (RTL of 2a2a1cf, as r17)
-for every stage up to routing, and of the commit that holds this record
-for the repair round (its reroute bound, below). Every stage from
+for every stage up to routing, and of commit 54a0fd1 for the repair
+round (its reroute bound, below). Every stage from
 synthesis on ran again, because the floorplan settings changed: synthesis
 72 s, floorplan 15 s, grid 27 s, global placement 51 s, placement 353 s,
 tree 1,000 s, global route 1,685 s, detailed route with its antenna
@@ -180,3 +180,70 @@ and are estimates. The shift mode's reset bound, open in r15 at
 -0.466 ns, passes. The run was not started with ``--record``, so
 runs/signoff.csv is not current and the record group fails; this stands in
 signoff/pending.
+
+The repaired database's slack, clocks, electrical and antenna groups
+(``signoff run --only slack,clocks,electrical,antenna``, a run of its own
+and no sign-off) read::
+
+   FAIL  antenna      5 nets break an antenna rule: net1499 on met1 at
+                      u_sequencer.f1_address[19]/SCD (ratio 504.92, at most
+                      400.00), net1567 on met2 at _48247_/B (443.64), net3699
+                      on met1 at g_lane[1].u_lane.code_0[0]/SCD (439.46) and 2 more
+   OPEN  electrical   slew/ss: 42 pins over; worst
+                      u_band.u_upright_0.u_macro/din0[5] 1.847 ns (at most 1.5);
+                      capacitance/ss: 6 pins over; worst gain2590/X 522.6 fF
+                      (at most 495.3)
+   OPEN  slack        setup/func/ss: -0.71071 ns, u_integral.sum_first_row to
+                      u_integral.upright_carry[4]; 15 of 23584 endpoints miss,
+                      by 3.391 ns in all
+   OPEN  clocks       slew/tt: 167.41 ps (at most 150),
+                      u_sequencer.g_stage[29].limit[2]/CLK; 149 of 11375 pins
+   figures: setup_slack_ns=-0.710711 hold_slack_ns=0.037996
+            clock_skew_ns=0.949 port_skew_ns=0.315 clock_slew_ps=167.4
+
+Hold is met at every corner in both modes (+0.038 ns at ff, +0.049 ns at
+ss), and the shift mode's setup at ss is +0.443 ns. The worst slews are now
+SRAM data inputs of ``u_band.u_upright_0``.
+
+Own checks
+----------
+
+``make own-checks-final`` on the repaired final database:
+
+==============================  ===========================================
+check                           result
+==============================  ===========================================
+scan shift, every chain         pass (8 chains, 11,375 flops)
+four-state netlist simulation   pass
+bad bounds (skew, hold share,   skew and hold share rejected; the ECO
+ECO headroom)                   headroom check crashed on its bad bound
+                                (a port among the slow pins, then a pin
+                                without a net) instead of failing on it;
+                                mended in scripts/eco_headroom.tcl, after
+                                which the bad bound is rejected
+clock skew, limit 0.7 ns        fail: clk 0.996 ns at ss (latest sink
+                                ``u_integral.low_pixels[25]``), 0.291 ns
+                                at ff; reg_clk 0.036 ns
+hold-buffer share, under 8%     pass, 1.32%
+ECO headroom                    pass: 3,701 pins over 1.0 ns on 579 nets,
+                                no hold endpoint under 20 ps at ff,
+                                budget 2,037 instances (4% of 50,947)
+floorplan                       fail on one item:
+                                ``u_classifiers.u_low.u_macro/dout0[25]``
+                                drives its cell 40.8 um away (reach 30 um;
+                                the placed database passed it); the rest
+                                pass, utilization 49.1%, outline
+                                5,472 x 1,376 um
+review checks                   fail (3): DR8, two address pins of
+                                ``u_band.u_upright_0`` (``addr1[5]``,
+                                ``addr1[6]``) driven by a clkbuf_1, not a
+                                buf_8, 0.256 ns against 0.15 ns, and 27
+                                drivers beyond 20 um (farthest 32.5 um);
+                                DR11 passes (U0 4.799, U3 7.239, T0 3.054,
+                                T3 7.050 ns)
+==============================  ===========================================
+
+The ECO headroom figures were read again after the mend, the same. The
+clkbuf_1 drivers and the far SRAM output load come from the stages after
+placement, which the placed database's checks do not see (design review
+DR27 and DR28).

@@ -215,7 +215,7 @@ of r05.
      - 0
      - 728,938
    * - r18
-     - 8c80a8b, repair bound of the next commit
+     - 54a0fd1 (8c80a8b to routing)
      - final, GDS; sign-off slack, clocks, electrical and antenna groups
      - 54,565
      - -0.711

@@ -54,7 +54,15 @@ foreach corner {ss ff} {
     tee -quiet -variable text "report_check_types -max_slew -violators -scenes $corner"
     foreach line [split $text \n] {
         if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+(-[0-9.]+)\s+\(VIOLATED\)} $line -> pin slack]} {
-            dict set slow_pins $pin [get_full_name [get_nets -of_objects [get_pins $pin]]]
+            # A port over the limit is listed by its own name
+            set object [get_pins -quiet $pin]
+            if {[llength $object]} {
+                # A pin that STA finds no net for counts as a net of its own
+                set net [get_nets -quiet -of_objects $object]
+                dict set slow_pins $pin [expr {[llength $net] && $net ne "NULL" ? [get_full_name $net] : $pin}]
+            } else {
+                dict set slow_pins $pin [[[ord::get_db_block] findBTerm $pin] getNet] getName]
+            }
         }
     }
 }

@@ -178,8 +178,8 @@ clock arrival at ss (at most 0.5), clock skew 0.940 ns, static IR drop
 99.8% and 99.0%. Power and IR drop rest on the SRAM's typical-only view
 and are estimates. The shift mode's reset bound, open in r15 at
 -0.466 ns, passes. The run was not started with ``--record``, so
-runs/signoff.csv is not current and the record group fails; this stands in
-signoff/pending.
+runs/signoff.csv was not current and the record group failed; the
+repaired database's whole run below recorded it.
 
 The repaired database's slack, clocks, electrical and antenna groups
 (``signoff run --only slack,clocks,electrical,antenna``, a run of its own
@@ -247,3 +247,23 @@ The ECO headroom figures were read again after the mend, the same. The
 clkbuf_1 drivers and the far SRAM output load come from the stages after
 placement, which the placed database's checks do not see (design review
 DR27 and DR28).
+
+Whole sign-off of the repaired database
+---------------------------------------
+
+``signoff run signoff/fde.toml -j 6 --record`` on the final database of
+54a0fd1 (3,968 s, the DRC the longest): SIGNOFF FAIL, 25 groups passed,
+DRC and LVS among them; open: antenna, slack, clocks, electrical, with the
+figures of the groups run on their own above (setup -0.71071 ns on 15
+endpoints, hold +0.037996 ns, 42 slew and 6 capacitance pins, 149
+clock pins over 150 ps, 5 antenna nets); failed: record, whose one line
+is::
+
+   fail pending/*: nothing fails under the pending row fde:record: remove the row
+   note: 14 figures were written to runs/signoff.csv, not compared
+
+The run wrote runs/signoff.csv, so the pending row is removed. Other
+figures: port registers 0.315 ns off the mean clock arrival at ss, clock
+skew 0.949 ns, static IR drop 1.04%, power 165.1 mW (IR and power rest on
+the SRAM's typical-only view and are estimates), mutants 28 of 30 and 17
+of 20.

@@ -216,7 +216,7 @@ of r05.
      - 728,938
    * - r18
      - 54a0fd1 (8c80a8b to routing)
-     - final, GDS; sign-off slack, clocks, electrical and antenna groups
+     - final, GDS; whole sign-off
      - 54,565
      - -0.711
      - -3.391
@@ -314,7 +314,7 @@ middle channel (DR26). Its first detailed route reached no violation after
 10 passes in 42 minutes, its three antenna rounds settled, and its repair
 round's reroute reached none after 9 passes. r18nr is its routed database
 taken to a GDS without the repair round and judged by a whole sign-off run
-(its figures in the row); r18 is the repaired database, whose figures are
-the flow's own extraction (runs/r18_route.rst). Trial r18b, the integral
+(its figures in the row); r18 is the repaired database, judged by a whole sign-off run as well, which recorded runs/signoff.csv
+(runs/r18_route.rst). Trial r18b, the integral
 mapped by its own ABC script (DR25), went to global route only.
 

@@ -1,15 +1,15 @@
 name,figure,value
-fde,bench_classifier_cycles,4.68
-fde,cell_area_um2,659908
-fde,core_area_um2,7.32426e+06
-fde,die_area_um2,7.3984e+06
-fde,excepted_endpoints,1106
+fde,bench_classifier_cycles,9.62
+fde,cell_area_um2,733033
+fde,core_area_um2,7.44135e+06
+fde,die_area_um2,7.52947e+06
+fde,excepted_endpoints,1120
 fde,exceptions,15
-fde,hold_slack_ns,0.040553
+fde,hold_slack_ns,0.037996
 fde,max_delays_ns,12
 fde,period_ns,12
-fde,power_mw,154.329
-fde,setup_slack_ns,-0.239533
-fde,synth_cells,43826
-fde,timed_endpoints,49984
-fde,wire_length_um,3.90681e+06
+fde,power_mw,165.146
+fde,setup_slack_ns,-0.710711
+fde,synth_cells,38069
+fde,timed_endpoints,48100
+fde,wire_length_um,5.94264e+06

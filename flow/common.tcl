@@ -80,3 +80,46 @@ proc connect_supplies {} {
     }
     if {$open} { error "$open supply pins are unconnected" }
 }
+
+# SRAM PIN NEIGHBOURS
+# The placement stage puts a strong driver within reach of every SRAM
+# address and mask pin and holds a cell beside every SRAM data output. In
+# run r18 the later stages undid both: repair hung a clkbuf_1 between a
+# driver and u_band.u_upright_0/addr1[5] (0.256 ns against 0.15 ns), moved
+# 27 drivers beyond 20 um, and left a data output 40.8 um from its cell
+# (design review DR27, DR28). From the end of placement on, those cells
+# keep their place and master, and the nets between them and the SRAM pins
+# are left alone by repair. DEF carries neither mark, so each stage that
+# reads a database sets them again.
+proc hold_sram_neighbours {} {
+    global sram_master
+    set block [ord::get_db_block]
+    set cells 0
+    set nets 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $sram_master} continue
+        foreach iterm [$inst getITerms] {
+            set pin [[$iterm getMTerm] getName]
+            if {![regexp {^(addr[01]|wmask0|dout[01])\[} $pin]} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL"} continue
+            set output [string match dout* $pin]
+            foreach other [$net getITerms] {
+                if {[$other getInst] eq $inst} continue
+                if {$output ? ![$other isInputSignal] : ![$other isOutputSignal]} continue
+                set cell [$other getInst]
+                if {[string match *conb* [[$cell getMaster] getName]]} continue
+                if {![$cell isDoNotTouch]} {
+                    $cell setDoNotTouch 1
+                    incr cells
+                }
+                if {[$cell getPlacementStatus] eq "PLACED"} { $cell setPlacementStatus FIRM }
+            }
+            if {![$net isDoNotTouch]} {
+                $net setDoNotTouch 1
+                incr nets
+            }
+        }
+    }
+    puts "SRAM pin neighbours: $cells cells and $nets nets held"
+}

@@ -11,6 +11,7 @@ file mkdir $reports
 read_views
 read_db $build/place.odb
 dont_use_cells
+hold_sram_neighbours
 read_constraints $sdc_func
 set_calibrated_rc
 
@@ -184,6 +185,88 @@ foreach port {clk reg_clk} {
 repair_clock_nets -max_wire_length $clock_buffer_distance
 detailed_placement
 connect_supplies
+
+# LEAF SPLIT
+# The builder gives each clock gate's branch a small tree of its own and
+# does not hold its leaf nets to the cluster diameter. In run r18 the clock
+# pins over 150 ps at tt hung on such leaf nets, 10 to 22 sinks spread over
+# up to 316 x 220 um (u_sequencer.g_stage[26], u_variance.g_block[2]), and
+# one leaf of the free tree (clknet_leaf_122_clk_regs, 311 x 78 um). A leaf
+# net whose sinks span more than clock_leaf_span (width plus height) is cut
+# in halves across its longer side until each part spans no more or holds
+# two sinks. The first part stays on the leaf buffer, and each other part
+# gets a copy of it at the part's centre, driven from the leaf buffer's own
+# input, so that no sink gains a level of the tree.
+proc sink_box {iterms} {
+    set xs {}
+    set ys {}
+    foreach iterm $iterms {
+        lassign [$iterm getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    return [list [lindex $xs 0] [lindex $ys 0] [lindex $xs end] [lindex $ys end]]
+}
+
+proc split_sinks {iterms span} {
+    lassign [sink_box $iterms] x0 y0 x1 y1
+    if {($x1 - $x0) + ($y1 - $y0) <= $span || [llength $iterms] <= 2} { return [list $iterms] }
+    set axis [expr {$x1 - $x0 >= $y1 - $y0 ? 1 : 2}]
+    set keyed {}
+    foreach iterm $iterms { lappend keyed [list [lindex [$iterm getAvgXY] $axis] $iterm] }
+    set sorted {}
+    foreach pair [lsort -integer -index 0 $keyed] { lappend sorted [lindex $pair 1] }
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $span] \
+                   [split_sinks [lrange $sorted $half end] $span]]
+}
+
+set span [expr {round($clock_leaf_span * [$block getDbUnitsPerMicron])}]
+set split_nets 0
+set copies 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    set sinks {}
+    set leaf 1
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } elseif {[$iterm isInputSignal]} {
+            if {[string match sky130_fd_sc_hd__clkbuf_* [[[$iterm getInst] getMaster] getName]]} { set leaf 0 }
+            lappend sinks $iterm
+        }
+    }
+    if {!$leaf || $driver eq "" || [llength $sinks] < 3} continue
+    set buffer [$driver getInst]
+    if {![string match sky130_fd_sc_hd__clkbuf_* [[$buffer getMaster] getName]]} continue
+    set input [[$buffer findITerm A] getNet]
+    if {$input eq "NULL"} continue
+    set parts [split_sinks $sinks $span]
+    if {[llength $parts] < 2} continue
+    incr split_nets
+    foreach part [lrange $parts 1 end] {
+        set name clock_leaf_$copies
+        set copy [odb::dbInst_create $block [$buffer getMaster] $name]
+        set part_net [odb::dbNet_create $block ${name}_net]
+        $part_net setSigType CLOCK
+        [$copy findITerm A] connect $input
+        [$copy findITerm X] connect $part_net
+        foreach iterm $part {
+            $iterm disconnect
+            $iterm connect $part_net
+        }
+        lassign [sink_box $part] x0 y0 x1 y1
+        $copy setLocation [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
+        $copy setPlacementStatus PLACED
+        incr copies
+    }
+}
+puts "leaf split: $split_nets leaf nets cut, $copies leaf buffer copies"
+connect_supplies
+detailed_placement
 
 # PROPAGATED CLOCKS
 # The port budgets count from the built tree, so the constraints are read

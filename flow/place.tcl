@@ -126,6 +126,7 @@ foreach net [list $power_net $ground_net] {
 }
 check_constraints place
 
+hold_sram_neighbours
 write_db $build/place.odb
 write_def $build/place.def
 write_verilog $build/place.v

@@ -27,6 +27,7 @@ file mkdir $reports
 read_views
 read_db $build/route.odb
 dont_use_cells
+hold_sram_neighbours
 set ::clock_tree_built 1
 read_constraints $sdc_func
 set_placement_padding -global -left $place_pad -right $place_pad
@@ -102,7 +103,11 @@ global_route -start_incremental
 # placement source gives them the calibrated estimates and leaves the
 # extraction on every other net.
 est::set_parasitics_src placement
-repair_design
+# The antenna rounds after the repair hang diodes on its nets, and in run
+# r18 42 pins ended over the 1.5 ns slew limit at ss (worst 1.847 ns at
+# u_band.u_upright_0/din0[5]) and 6 over their capacitance limit, so slew
+# and capacitance are repaired with a fifth in hand.
+repair_design -slew_margin $repair_electrical_margin -cap_margin $repair_electrical_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
@@ -165,7 +170,9 @@ global_route -end_incremental -congestion_report_file $reports/repair.congestion
 # that a route that settles does, and one that stalls stops with its
 # violations in the report.
 set repair_route_iterations 20
-set antenna_route_rounds 1
+# One antenna round left 5 nets over the ratio in run r18, where the route
+# stage's three rounds had left 2, so the repair round takes three as well.
+set antenna_route_rounds 3
 set_thread_count $route_threads
 # The violation report is written every fifth pass, so that a reroute that
 # does not settle shows where its violations are

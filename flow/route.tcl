@@ -35,6 +35,7 @@ if {$step eq "global"} {
     add_global_connection -net $power_net -pin_pattern {^(VPWR|VPB|vccd1)$} -power
     add_global_connection -net $ground_net -pin_pattern {^(VGND|VNB|vssd1)$} -ground
     connect_supplies
+    hold_sram_neighbours
 
     set ::clock_tree_built 1
     read_constraints $sdc_func

@@ -23,6 +23,10 @@ if {[info exists ::env(LANES)] && $::env(LANES) ne ""} { set lanes $::env(LANES)
 # faster.
 set abc_delay_ps 8000
 set adder_map +/choices/kogge-stone.v  ;# parallel-prefix carries, shipped with Yosys
+# Units mapped each on its own by ABC's default script, and units mapped by
+# the project's own script, see flow/synth.tcl
+set abc_units {fde_band_store fde_variance fde_column_align fde_lane fde_classifier_store fde_results fde_regs}
+set abc_own_script_modules {fde_integral fde_sequencer}
 set booth 1                          ;# Booth-encoded multipliers
 set abc_driver sky130_fd_sc_hd__buf_1
 set abc_load_ff 5
@@ -124,7 +128,7 @@ set timing_driven 0                  ;# see flow/global_place.tcl
 set setup_margin 0.3                 ;# ns, see the tree and routing margins
 # Registers held once for each column of the logic they drive start at the
 # centre of their loads, see flow/place.tcl
-set placed_at_loads {u_integral.low_first_row*}
+set placed_at_loads {u_integral.low_first_row* u_integral.sum_first_row_copy*}
 set repair_buffer_gain 4.0
 set sram_driver sky130_fd_sc_hd__buf_8
 set sram_driver_reach 20.0           ;# um from an SRAM address or mask pin to its driver

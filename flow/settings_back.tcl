@@ -25,6 +25,9 @@ set clock_pad_rounds 2
 # routing disabled the rule net by net (GRT-0273) and still overflowed
 # after 100 iterations, and without it the same placement routed.
 set clock_trunk_ndr 0
+# Leaf nets whose sinks span more than this (width plus height, twice the
+# cluster diameter) are cut, see flow/cts.tcl
+set clock_leaf_span 200.0            ;# um
 set clock_skew_limit 0.7             ;# ns, at ss and ff
 set clock_gate_split_sinks 150       ;# sinks for each copy of a clock gate
 
@@ -33,6 +36,7 @@ set clock_gate_split_sinks 150       ;# sinks for each copy of a clock gate
 # worst hold at ff moved by 0.055 ns from the tree to global route (+0.049
 # to -0.006 ns), about the margin.
 set hold_margin 0.05
+set repair_electrical_margin 20      ;# percent under the slew and capacitance limits, in the repair round
 
 # Setup margins follow what run r08 lost between stages at ss: 0.73 ns from
 # placement to the tree (ideal against built clocks), 0.31 ns from the tree

@@ -26,6 +26,15 @@ foreach line [split [read $list] \n] {
 close $list
 hierarchy -check -top $design -chparam LANES $lanes
 
+# UNITS
+# Each unit stays a module of its own up to mapping, so that ABC maps each
+# alone (see MAPPING). The names of derived modules carry their parameters,
+# so a unit is found by its module name inside them.
+foreach module [concat $abc_units $abc_own_script_modules] {
+    select -assert-any *$module*
+    setattr -mod -set keep_hierarchy 1 *$module*
+}
+
 # COARSE
 set coarse_options {}
 if {$booth} { lappend coarse_options -booth }
@@ -58,7 +67,26 @@ set constraints [open $build/abc.constr w]
 puts $constraints "set_driving_cell $abc_driver"
 puts $constraints "set_load [expr {$abc_load_ff / 1000.0}]"
 close $constraints
+# ABC's default mapper (&nf) recovers area on paths that it judges fast
+# enough, and mapped the integral's parallel-prefix carries to a nine-stage
+# maj3 ripple, 8.7 ns at ss before any wire (design review DR25). The
+# modules in abc_own_script_modules are mapped with the structural choices
+# of dch and the delay-driven map instead, which keep the prefix carries;
+# the whole design mapped that way costs about 8,000 cells, so the other
+# units keep the default. Mapped in one piece, ABC's result for every unit
+# moved with a change in any other (runs/r19_synthesis.rst), so each unit
+# is mapped alone.
+set script [open $build/abc_own.script w]
+puts $script [join [list strash "&get -n" "&fraig -x" "&put" dc2 strash "dch -f" \
+    "map -D $abc_delay_ps" "buffer -p" "upsize -D $abc_delay_ps" "dnsize -D $abc_delay_ps" "stime -p"] \n]
+close $script
+foreach module $abc_own_script_modules {
+    abc -liberty $cell_lib -constr $build/abc.constr -script $build/abc_own.script {*}$dont_use_args *$module*
+}
 abc -D $abc_delay_ps -liberty $cell_lib -constr $build/abc.constr {*}$dont_use_args
+setattr -mod -unset keep_hierarchy *
+flatten
+hierarchy -top $design
 splitnets
 opt_clean -purge
 hilomap -hicell [lindex $tie_cell 0] [lindex $tie_cell 1] -locell [lindex $tie_cell 0] [lindex $tie_cell 2]

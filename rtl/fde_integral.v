@@ -230,21 +230,41 @@ reg [8:0] ahead_high_word;
 reg [7:0] left_pixel;               // p(0, y - 1)
 reg [7:0] right_pixel;              // p(63, y - 1)
 
+genvar column;
+
 // LOW HALF
 // At columns 0 and 63 the outside value T(-1, y - 1) = T(0, y - 2) cancels the older term
 // and leaves the pixel of the previous row, so only those two pixels are kept for the edges.
 // The outside neighbours of the next beat are chosen when the history shifts, which keeps
 // the edge multiplexers out of the adders.
-wire [35:0] upright_above_low = sum_first_row ? 36'd0 : upright_low_history[35:0];
-wire [35:0] tilted_above_low = sum_first_row ? 36'd0 : tilted_low_history[35:0];
-wire [8:0] behind_low = sum_first_row ? 9'd0 : behind_low_word;
-wire [8:0] ahead_low = sum_first_row ? 9'd0 : ahead_low_word;
+// One copy of the first-row flag for each pixel column masks that column's
+// words: a single flag drove 126 mask gates through four buffers, about
+// 1 ns of the integral's worst path at ss (design review DR25).
+reg [3:0] sum_first_row_copy;
+generate
+    for (column = 0; column < 4; column = column + 1) begin : sum_first_row_copies
+        (* keep *)
+        always @(posedge clk) begin
+            sum_first_row_copy[column] <= beat_first_row;
+        end
+    end
+endgenerate
+
+wire [35:0] upright_above_low;
+wire [35:0] tilted_above_low;
+wire [35:0] older_above_low;
+wire [8:0] behind_low = sum_first_row_copy[0] ? 9'd0 : behind_low_word;
+wire [8:0] ahead_low = sum_first_row_copy[3] ? 9'd0 : ahead_low_word;
 wire [53:0] neighbours_low = {ahead_low, tilted_above_low, behind_low};
 
-wire [35:0] older_above_low;
-assign older_above_low[8:0] = sum_first_row || sum_left_edge ? 9'd0 : older_low_history[8:0];
-assign older_above_low[26:9] = sum_first_row ? 18'd0 : older_low_history[26:9];
-assign older_above_low[35:27] = sum_first_row || sum_right_edge ? 9'd0 : older_low_history[35:27];
+generate
+    for (column = 0; column < 4; column = column + 1) begin : low_masks
+        wire edge_zero = (column == 0 && sum_left_edge) || (column == 3 && sum_right_edge);
+        assign upright_above_low[9 * column +: 9] = sum_first_row_copy[column] ? 9'd0 : upright_low_history[9 * column +: 9];
+        assign tilted_above_low[9 * column +: 9] = sum_first_row_copy[column] ? 9'd0 : tilted_low_history[9 * column +: 9];
+        assign older_above_low[9 * column +: 9] = sum_first_row_copy[column] || edge_zero ? 9'd0 : older_low_history[9 * column +: 9];
+    end
+endgenerate
 
 wire [8:0] row_before_low = sum_left_edge ? 9'd0 : row_low;
 wire [10:0] row_sum = {2'd0, row_before_low} + {1'd0, sum_prefix[39:30]};
@@ -267,7 +287,6 @@ reg low_left_edge;
 reg low_right_edge;
 reg low_penultimate;
 
-genvar column;
 generate
     for (column = 0; column < 4; column = column + 1) begin : low_columns
         wire [7:0] pixel = sum_pixels[8 * column +: 8];

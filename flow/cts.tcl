@@ -11,7 +11,14 @@ file mkdir $reports
 read_views
 read_db $build/place.odb
 dont_use_cells
-hold_sram_neighbours
+
+# The SRAM neighbours held since placement include capture flops, whose
+# clock pins the gate split and the tree builder connect anew, and the
+# builder stops on a dont-touch cell (ODB-0370). The marks are lifted for
+# the build and set again after the leaf split.
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isDoNotTouch]} { $inst setDoNotTouch 0 }
+}
 read_constraints $sdc_func
 set_calibrated_rc
 
@@ -267,6 +274,7 @@ foreach net [$block getNets] {
 puts "leaf split: $split_nets leaf nets cut, $copies leaf buffer copies"
 connect_supplies
 detailed_placement
+hold_sram_neighbours
 
 # PROPAGATED CLOCKS
 # The port budgets count from the built tree, so the constraints are read

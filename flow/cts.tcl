@@ -15,7 +15,7 @@ dont_use_cells
 # The SRAM neighbours held since placement include capture flops, whose
 # clock pins the gate split and the tree builder connect anew, and the
 # builder stops on a dont-touch cell (ODB-0370). The marks are lifted for
-# the build and set again after the leaf split.
+# the build and set again after the skew padding.
 foreach inst [[ord::get_db_block] getInsts] {
     if {[$inst isDoNotTouch]} { $inst setDoNotTouch 0 }
 }
@@ -274,7 +274,6 @@ foreach net [$block getNets] {
 puts "leaf split: $split_nets leaf nets cut, $copies leaf buffer copies"
 connect_supplies
 detailed_placement
-hold_sram_neighbours
 
 # PROPAGATED CLOCKS
 # The port budgets count from the built tree, so the constraints are read
@@ -377,6 +376,10 @@ for {set round 1} {$round <= $clock_pad_rounds} {incr round} {
     detailed_placement
     estimate_parasitics -placement
 }
+
+# The held SRAM neighbours are held again for the repairs below, once the
+# skew padding, which puts buffers before clock pins, is done
+hold_sram_neighbours
 
 # TRUNK RULE
 # Nets that only feed clock buffers form the trunk. The leaf nets keep the

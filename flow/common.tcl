@@ -88,9 +88,11 @@ proc connect_supplies {} {
 # driver and u_band.u_upright_0/addr1[5] (0.256 ns against 0.15 ns), moved
 # 27 drivers beyond 20 um, and left a data output 40.8 um from its cell
 # (design review DR27, DR28). From the end of placement on, those cells
-# keep their place and master, and the nets between them and the SRAM pins
-# are left alone by repair. DEF carries neither mark, so each stage that
-# reads a database sets them again.
+# keep their place, and the nets between them and the SRAM pins are left
+# alone by repair. The cells themselves may be resized: a dont-touch
+# capture flop stopped the tree stage's hold repair (RSZ-3009), which
+# wanted a buffer before its scan input. DEF carries no dont-touch mark, so
+# each stage that reads a database sets them again.
 proc hold_sram_neighbours {} {
     global sram_master
     set block [ord::get_db_block]
@@ -109,11 +111,10 @@ proc hold_sram_neighbours {} {
                 if {$output ? ![$other isInputSignal] : ![$other isOutputSignal]} continue
                 set cell [$other getInst]
                 if {[string match *conb* [[$cell getMaster] getName]]} continue
-                if {![$cell isDoNotTouch]} {
-                    $cell setDoNotTouch 1
+                if {[$cell getPlacementStatus] eq "PLACED"} {
+                    $cell setPlacementStatus FIRM
                     incr cells
                 }
-                if {[$cell getPlacementStatus] eq "PLACED"} { $cell setPlacementStatus FIRM }
             }
             if {![$net isDoNotTouch]} {
                 $net setDoNotTouch 1
@@ -121,5 +122,5 @@ proc hold_sram_neighbours {} {
             }
         }
     }
-    puts "SRAM pin neighbours: $cells cells and $nets nets held"
+    puts "SRAM pin neighbours: $cells cells fixed in place and $nets nets held"
 }

@@ -11,14 +11,8 @@ file mkdir $reports
 read_views
 read_db $build/place.odb
 dont_use_cells
+hold_sram_neighbours
 
-# The SRAM neighbours held since placement include capture flops, whose
-# clock pins the gate split and the tree builder connect anew, and the
-# builder stops on a dont-touch cell (ODB-0370). The marks are lifted for
-# the build and set again after the skew padding.
-foreach inst [[ord::get_db_block] getInsts] {
-    if {[$inst isDoNotTouch]} { $inst setDoNotTouch 0 }
-}
 read_constraints $sdc_func
 set_calibrated_rc
 
@@ -376,10 +370,6 @@ for {set round 1} {$round <= $clock_pad_rounds} {incr round} {
     detailed_placement
     estimate_parasitics -placement
 }
-
-# The held SRAM neighbours are held again for the repairs below, once the
-# skew padding, which puts buffers before clock pins, is done
-hold_sram_neighbours
 
 # TRUNK RULE
 # Nets that only feed clock buffers form the trunk. The leaf nets keep the

@@ -284,8 +284,14 @@ database, and a walk of its clock tree, found the faults below.
        give 181 ps of clock-pin slew at tt against 150.
      - major
      - Open. The enable buffered for each copy when the gate is split,
-       and smaller leaf clusters.
-     - open (run r15)
+       and smaller leaf clusters. r18's 149 clock pins over 150 ps at tt
+       hung on gated branches' leaf nets spread over up to 316 x 220 um,
+       which the builder does not hold to its cluster diameter. From run
+       r19 on, the tree stage cuts every leaf net that spans more than
+       200 um (width plus height) and drives each part from a copy of
+       its leaf buffer (356 nets cut, 591 copies in r19), not yet
+       measured at tt on a routed database.
+     - open (runs r15, r18, r19)
 
 Fifth review
 ------------
@@ -323,10 +329,15 @@ faults below.
        more cells, but at global route the sequencer's address path
        (``u_sequencer.gen_index`` to ``f1_address``, +0.03 ns in r18)
        took the worst place at -0.416 ns, against r18's -0.224 ns, so
-       the patch is not committed. Still to choose: the integral's own
-       mapping together with a fix of that address path, or the low flag
-       held once for each column as DR22 did for the high half.
-     - open (runs r17, r18b)
+       the patch is not committed. Run r19 takes both: the low half's
+       flag held once for each column, and the integral and the
+       sequencer mapped by the own script with every other unit mapped
+       on its own (runs/r19_synthesis.rst). On the netlist alone the
+       upright carry goes from 2.18 to 5.12 ns of slack and the
+       sequencer's address path from 2.69 to 3.28 ns, for 2,883 more
+       cells; setup at ss after the tree is +0.276 ns (r18: -0.135 ns).
+       Open until a routed database shows it.
+     - open (runs r17, r18b, r19)
    * - DR26
      - The repair round's reroute does not settle: the nets of its new
        buffers cross the two densest spots of the global route, at the
@@ -367,15 +378,20 @@ Run r18's final database and the own checks on it found the faults below.
        the flow holds them to. The placed database met DR8; a repair after
        placement put the weak cell there.
      - major
-     - Open. The SRAM pin drivers held from resizing and buffering after
-       placement, or the repair rounds told the pins' limit.
+     - From run r19 on, the placement stage fixes the SRAM pin drivers
+       and held output cells in place and holds the nets between them
+       and the SRAM pins from repair (``hold_sram_neighbours`` in
+       flow/common.tcl, set again by each stage that reads a database).
+       Not yet seen on a final database.
      - review checks, DR8 (run r18)
    * - DR28
      - ``u_classifiers.u_low.u_macro/dout0[25]`` drives its one cell
        40.8 um away on the final database (reach 30 um), where the placed
        database passed the floorplan check.
      - minor
-     - Open. Which stage moved or replaced the load was not read.
+     - Which stage moved or replaced the load was not read. From run r19
+       on, the held cell is fixed in place and its net held, as for
+       DR27. Not yet seen on a final database.
      - floorplan check (run r18)
    * - DR29
      - The ECO headroom check crashed on its bad bound (a port, then a

@@ -73,9 +73,11 @@ close $constraints
 # modules in abc_own_script_modules are mapped with the structural choices
 # of dch and the delay-driven map instead, which keep the prefix carries;
 # the whole design mapped that way costs about 8,000 cells, so the other
-# units keep the default. Mapped in one piece, ABC's result for every unit
-# moved with a change in any other (runs/r19_synthesis.rst), so each unit
-# is mapped alone.
+# units keep the default. Mapped unit by unit, the trials of
+# runs/r19_synthesis.rst came out with fewer cells and better lane slack
+# than in one piece. ABC's result for a unit still moves with a change in
+# another unit's RTL, so a figure holds only for the netlist it was read
+# on.
 set script [open $build/abc_own.script w]
 puts $script [join [list strash "&get -n" "&fraig -x" "&put" dc2 strash "dch -f" \
     "map -D $abc_delay_ps" "buffer -p" "upsize -D $abc_delay_ps" "dnsize -D $abc_delay_ps" "stime -p"] \n]

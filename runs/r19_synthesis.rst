@@ -81,3 +81,33 @@ What the trials also show:
 The RTL change after the freeze at 2a2a1cf is the flag copies of
 rtl/fde_integral.v; its reason is DR25 and this record. Its function
 checks are in runs/r19_route.rst.
+
+Wire at global placement
+------------------------
+
+r19's global placement ended at 3.511 m of half-perimeter wire against
+r18's 3.263 m (+7.6%, for 2.9% more instances), and its global route found
+12% more demand (runs/r19_route.rst). Two of the trial netlists were then
+taken through floorplan, grid and global placement on the same scripts
+(``make global-place`` in their own folders, 8 threads) to find which
+choice brings the wire:
+
+=========================================  ========  ==========  =========
+netlist                                    cells     instances   HPWL
+=========================================  ========  ==========  =========
+r18 (one ABC run)                          38,079    100,579     3.263 m
+v5 (integral by the own script, the rest   38,851    101,351     3.310 m
+in one run, flag copies)
+v3 (integral by the own script, every      38,425    100,925     3.395 m
+other unit alone, flag copies)
+r19 (integral and sequencer by the own     40,962    103,462     3.511 m
+script, every other unit alone, copies)
+=========================================  ========  ==========  =========
+
+Mapping the units one by one costs about 2.6% of wire at global placement
+and the sequencer's own mapping about 3.5% more; the integral's own
+mapping with the flag copies costs 1.4%. Why the unit-by-unit mapping
+lengthens the wire (the cells are fewer) was not traced. The next
+synthesis to route is v5's, which keeps the integral's fix at the least
+wire, with the sequencer's address path (2.242 ns on the netlist, the
+path that failed r18b at global route) taken up on its own.

@@ -25,8 +25,12 @@ set abc_delay_ps 8000
 set adder_map +/choices/kogge-stone.v  ;# parallel-prefix carries, shipped with Yosys
 # Units mapped each on its own by ABC's default script, and units mapped by
 # the project's own script, see flow/synth.tcl
-set abc_units {fde_band_store fde_variance fde_column_align fde_lane fde_classifier_store fde_results fde_regs}
-set abc_own_script_modules {fde_integral fde_sequencer}
+# Mapped unit by unit, r19's netlist placed with 7.6% more wire than r18's
+# and its global route overflowed, and the sequencer's own mapping brought
+# about half of that (runs/r19_synthesis.rst). Run r20 maps the integral
+# alone by the own script and the rest in one default run.
+set abc_units {}
+set abc_own_script_modules {fde_integral}
 set booth 1                          ;# Booth-encoded multipliers
 set abc_driver sky130_fd_sc_hd__buf_1
 set abc_load_ff 5

@@ -403,6 +403,48 @@ Run r18's final database and the own checks on it found the faults below.
        pin without a net on its own; the bad bound is then rejected.
      - ``make bounds-bad`` (run r18)
 
+Seventh review
+--------------
+
+Run r19 (the DR25 synthesis, the clock leaf split and the held SRAM
+neighbours) found the faults below in its tree stage and global route.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR30
+     - Cells marked dont-touch stop the tree stage instead of being
+       passed by: the tree builder would not reconnect a held capture
+       flop's clock pin (ODB-0370), the skew padding could not put a pad
+       before one (RSZ-3017), and the hold repair stopped when it wanted
+       a buffer before one's scan input (RSZ-3009).
+     - major
+     - The SRAM neighbours are fixed in place and only their SRAM pin
+       nets are held; the cells may be resized (commit 521e659). The
+       tree stage then ran through.
+     - tree stage of run r19
+   * - DR31
+     - r19's netlist, the integral and the sequencer mapped by the own
+       script and every other unit on its own, placed with 7.6% more
+       wire than r18's (3.511 against 3.263 m at global placement, 2.9%
+       more instances); global routing found 12% more demand, took 81
+       extra iterations in its first pass and ended it with 31
+       overflows, and its repair on the congested estimates ran for over
+       an hour.
+     - major
+     - Trials at global placement (runs/r19_synthesis.rst): the
+       unit-by-unit mapping costs about 2.6% of wire and the sequencer's
+       own mapping about 3.5%; why was not traced. Run r20 maps the
+       integral alone by the own script and the rest in one run (v5 of
+       the trials, 1.4% more wire than r18).
+     - runs r19, r20
+
 Results so far
 --------------
 

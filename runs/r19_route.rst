@@ -86,3 +86,12 @@ The first pass of global routing found 12% more demand than r18's
 and ended with 31 overflows (11 on met1, 2 on met2, 18 on met3). The first
 pass may end with overflows; the pass after the global-route repair must
 end with none.
+
+The global-route repair (``repair_design`` with a 1,000 um wire bound, on
+the first pass's congested estimates) then ran for 65 minutes on one core
+without finishing its first iteration, where r18's whole global-route
+stage took 28 minutes. The run was stopped there, 7,335 s into the stage,
+and judged at the first pass: the netlist brings too much wire for this
+floorplan (design review DR31). No later stage of r19 ran: no detailed
+route, repair round or sign-off, so the leaf split's clock-pin slew and
+the held SRAM neighbours were not measured on a routed database.

@@ -182,6 +182,11 @@ detailed_route -output_drc $reports/repair.drc.rpt -drc_report_iter_step 5 \
 # parasitics (run r03); this one holds extracted ones. Should it stop, the
 # round ends there and the summary says so, and the antenna check lists
 # what is left.
+# The held SRAM pin nets lose their dont-touch marks before antenna
+# repair, which stops on such a net (ODB-0373 in run r20's global route)
+foreach net [$block getNets] {
+    if {[$net isDoNotTouch]} { $net setDoNotTouch 0 }
+}
 set rounds 0
 set antenna_error ""
 while {[check_antennas] && $rounds < $antenna_route_rounds} {

@@ -88,6 +88,12 @@ if {$step eq "global"} {
     # 766 jumpers and then 6,588 diodes, about six on each net that it could
     # not jump. Jumpers are now tried alone first, and diodes then go only
     # where a jumper could not be placed, at a smaller ratio margin.
+    # The held SRAM pin nets (see hold_sram_neighbours) take diodes like any
+    # other, and antenna repair stops on a dont-touch net (ODB-0373 in run
+    # r20), so their marks are lifted once the timing repair is done
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isDoNotTouch]} { $net setDoNotTouch 0 }
+    }
     repair_antennas $antenna_diode -jumper_only -iterations $antenna_iterations
     repair_antennas $antenna_diode -diode_only -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
     set diodes 0

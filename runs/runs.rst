@@ -224,6 +224,26 @@ of r05.
      - 0
      - 0
      - 733,033
+   * - r18-eco
+     - 17a1896 on r18's final database
+     - automotive ECO, GDS; whole sign-off of fde_eco
+     - 55,151
+     - -0.540
+     - -2.298
+     - +0.020
+     - \-
+     - 0
+     - \-
+   * - r19
+     - 521e659
+     - tree; global route stopped in its repair
+     - 40,962 synthesized
+     - +0.276
+     - 0.000
+     - +0.049
+     - 31 (first pass)
+     - \-
+     - \-
 
 Run r05 is the first that the committed flow takes to a GDS, and the first
 whole sign-off run. Its cell count and area leave out taps, fill and the
@@ -317,4 +337,14 @@ taken to a GDS without the repair round and judged by a whole sign-off run
 (its figures in the row); r18 is the repaired database, judged by a whole sign-off run as well, which recorded runs/signoff.csv
 (runs/r18_route.rst). Trial r18b, the integral
 mapped by its own ABC script (DR25), went to global route only.
+
+r18-eco is the automotive ECO stage on r18's final database, judged by a
+whole sign-off run of its own configuration (0.06 ns hold uncertainty, so
+its hold is not comparable with the base's); its cells are r18's and the
+586 it added, antenna diodes included (runs/r18_eco.rst). r19 took the DR25
+synthesis, the clock leaf split and the held SRAM neighbours through the
+tree, where setup met at ss for the first time on the current design; its
+WNS, TNS and hold are the tree stage's. Its netlist placed with 7.6% more
+wire, the first global-route pass overflowed, and the run was stopped in
+the global-route repair (DR31, runs/r19_route.rst, runs/r19_synthesis.rst).
 

@@ -1,0 +1,40 @@
+Run r20: the integral's own mapping alone, to global route
+==========================================================
+
+Run r20 is ``make route-global`` on 8 threads in its own build folder at
+commit 17106be. It differs from r19 (runs/r19_route.rst) only in
+synthesis: the integral is mapped by the project's own ABC script and the
+rest of the design in one default run, with the low half's flag copies
+(netlist v5 of runs/r19_synthesis.rst), since r19's unit-by-unit mapping
+brought 7.6% more wire and an overflowing global route (DR31). The clock
+leaf split and the held SRAM neighbours are as in r19.
+
+==========================================  ==================  ==================  ==================
+figure                                      r18                 r19                 r20
+==========================================  ==================  ==================  ==================
+cells after synthesis                       38,079              40,962              38,851
+instances at global placement               100,579             103,462             101,351
+HPWL at the end of global placement         3.263 m             3.511 m             3.310 m
+setup before the placement repair           -1.450 ns,          -2.105 ns,          -2.142 ns,
+                                            75 endpoints        618 endpoints       46 endpoints
+setup after the placement repair            +0.223 ns           +0.305 ns           +0.251 ns
+clock-gate copies                           318                 335                 313
+leaf nets cut, leaf buffer copies           \-                  356, 591            374, 583
+skew pads                                   1,516               2,127               2,025
+hold buffers at the tree                    691                 497                 780
+setup after the tree                        -0.135 ns           +0.276 ns           +0.010 ns
+hold at ff after the tree                   +0.046 ns           +0.049 ns           +0.050 ns
+global route, first pass: demand            22.1%               24.8%               22.4%
+global route, first pass: overflow          0                   31                  0
+global route, first pass: extra            0, 2 min            81, 57 min          13, 2.5 min
+iterations and time
+==========================================  ==================  ==================  ==================
+
+After the tree the integral is off the worst list; the worst endpoints are
+the sequencer's address registers (``u_sequencer.f1_address[3]``
++0.010 ns, ``[12]`` +0.073 ns, ``[2]`` +0.208 ns), then a lane's sum
+(+0.494 ns). Read cell by cell, the path from ``u_sequencer.gen_index[1]``
+spends 1.11 ns in an or4b, 2.17 ns in three maj3 stages of the corner
+address add, and its last 1.72 ns in five wire repeaters (one buf_12, four
+buf_16) to the capture flop, which stands far from its logic, by the
+classifier SRAM whose address it holds.

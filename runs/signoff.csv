@@ -13,3 +13,17 @@ fde,setup_slack_ns,-0.710711
 fde,synth_cells,38069
 fde,timed_endpoints,48100
 fde,wire_length_um,5.94264e+06
+fde_eco,bench_classifier_cycles,9.62
+fde_eco,cell_area_um2,741851
+fde_eco,core_area_um2,7.44135e+06
+fde_eco,die_area_um2,7.52947e+06
+fde_eco,excepted_endpoints,1120
+fde_eco,exceptions,15
+fde_eco,hold_slack_ns,0.019719
+fde_eco,max_delays_ns,12
+fde_eco,period_ns,12
+fde_eco,power_mw,165.412
+fde_eco,setup_slack_ns,-0.540128
+fde_eco,synth_cells,50947
+fde_eco,timed_endpoints,48100
+fde_eco,wire_length_um,5.96323e+06

@@ -3,9 +3,10 @@ Face detection engine: integration
 
 ``fde`` is delivered to the SoC as a hard block of 5,472 x 1,376 um in
 sky130hd, flat, with its ten sky130_sram_2kbyte_1rw1r_32x512_8 macros
-inside (5,440 x 1,360 um up to run r08, whose database the figures marked
-r08 below come from; the hand-off views have not yet been written from a
-later one). It sits between the scaler to the north and the CPU subsystem to
+inside (5,440 x 1,360 um up to run r08). The figures marked r08 below come
+from r08's database; those marked r18 come from run r18's final database
+and its ECO trial (runs/r18_eco.rst), from which the hand-off views were
+last written. Neither revision is signed off yet. It sits between the scaler to the north and the CPU subsystem to
 the south. Its ports, streams and registers are given in the interface
 specification, and its function in the specification.
 
@@ -110,14 +111,18 @@ of the period. For an input it runs from the launching edge to the pin, and
 for an output from the pin to the capturing edge. The ``-min`` delay is 0
 throughout. Every input is taken as driven by a
 sky130_fd_sc_hd__buf_4 and every output as loaded by 20 fF. The mean
-arrivals that the budgets counted from on run r08:
+arrivals that the budgets counted from on run r18 (the hand-off SDC's
+first comment lines):
 
 ========  =========  =========  =========  ==================================
 clock     ss         tt         ff         reference register
 ========  =========  =========  =========  ==================================
-clk       5.222 ns   2.925 ns   1.913 ns   u_variance.g_block[9].squares[53]
-reg_clk   0.937 ns   0.533 ns   0.361 ns   u_regs.held_wdata[2]
+clk       8.354 ns   4.586 ns   2.992 ns   u_integral.upright_low_history[502]
+reg_clk   1.032 ns   0.588 ns   0.399 ns   u_regs.u_core_reset_sync.stage_1
 ========  =========  =========  =========  ==================================
+
+On r08 they were 5.222, 2.925 and 1.913 ns for clk; r18's tree is about
+3 ns later at ss (design review DR23).
 
 The reference register is chosen again for every database, and the hand-off
 SDC names it in its first comment lines.
@@ -170,8 +175,10 @@ the supply rows of the pin order (50 VPWR and 50 VGND straps on the
 =========================  ==============================  =====
 figure                     value                           run
 =========================  ==============================  =====
-power at tt, workload run  154.3 mW, an estimate           r08
-SRAMs in it                106.4 mW                        r08
+power at tt, workload run  165.1 mW, an estimate           r18
+power, automotive ECO      165.4 mW, an estimate           r18
+static IR drop             1.04% (18.8 mV)                 r18
+SRAMs in the power         106.4 mW                        r08
 clock network in it        18.0 mW                         r08
 static IR drop             1.16% on VPWR and on VGND       r08
 worst drop                 20.9 mV, beside the high        r08
@@ -194,7 +201,10 @@ Two revisions are handed off.
   written from those SDCs.
 
 Both revisions have the cell name ``fde``, so an SoC takes the views of one
-of them. No run of the automotive revision has been recorded yet.
+of them. The automotive revision was tried on r18's final database
+(runs/r18_eco.rst): 1.72% of the cells changed, hold met at every corner
+with 0.06 ns, and the base's setup miss and 90 transitions over 1.0 ns
+left open.
 
 Views
 -----

@@ -28,6 +28,13 @@ read_views
 read_db $build/route.odb
 dont_use_cells
 hold_sram_neighbours
+# A fixed cell keeps its place through legalization, but once resized it
+# breaks its neighbours' padding (DPL-0033 on six held capture flops in
+# run r20's global route), so from global route on the held cells may
+# move again and only their SRAM pin nets stay held
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "FIRM"} { $inst setPlacementStatus PLACED }
+}
 set ::clock_tree_built 1
 read_constraints $sdc_func
 set_placement_padding -global -left $place_pad -right $place_pad

@@ -36,6 +36,13 @@ if {$step eq "global"} {
     add_global_connection -net $ground_net -pin_pattern {^(VGND|VNB|vssd1)$} -ground
     connect_supplies
     hold_sram_neighbours
+    # A fixed cell keeps its place through legalization, but once resized it
+    # breaks its neighbours' padding (DPL-0033 on six held capture flops in
+    # run r20's global route), so from global route on the held cells may
+    # move again and only their SRAM pin nets stay held
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] eq "FIRM"} { $inst setPlacementStatus PLACED }
+    }
 
     set ::clock_tree_built 1
     read_constraints $sdc_func

@@ -336,8 +336,12 @@ faults below.
        upright carry goes from 2.18 to 5.12 ns of slack and the
        sequencer's address path from 2.69 to 3.28 ns, for 2,883 more
        cells; setup at ss after the tree is +0.276 ns (r18: -0.135 ns).
-       Open until a routed database shows it.
-     - open (runs r17, r18b, r19)
+       r19's netlist brought too much wire (DR31), and run r20 maps the
+       integral alone by the own script: the integral is off the worst
+       list, and the sequencer's address path is the worst at global
+       route (-0.193 ns after the repair). Open until a routed database
+       shows setup met.
+     - open (runs r17, r18b, r19, r20)
    * - DR26
      - The repair round's reroute does not settle: the nets of its new
        buffers cross the two densest spots of the global route, at the
@@ -423,12 +427,18 @@ neighbours) found the faults below in its tree stage and global route.
        passed by: the tree builder would not reconnect a held capture
        flop's clock pin (ODB-0370), the skew padding could not put a pad
        before one (RSZ-3017), and the hold repair stopped when it wanted
-       a buffer before one's scan input (RSZ-3009).
+       a buffer before one's scan input (RSZ-3009). In run r20's global
+       route, antenna repair would not put a diode on a held SRAM pin net
+       (ODB-0373), and six fixed capture flops, resized or with a diode
+       beside them, broke their neighbours' padding (DPL-0033).
      - major
      - The SRAM neighbours are fixed in place and only their SRAM pin
        nets are held; the cells may be resized (commit 521e659). The
-       tree stage then ran through.
-     - tree stage of run r19
+       tree stage then ran through. The nets' marks are lifted before
+       antenna repair (cab60cc), and from global route on the cells may
+       move again (034b3a2), so DR28's cells are held only from
+       placement through the tree.
+     - tree stage of run r19, global route of run r20
    * - DR31
      - r19's netlist, the integral and the sequencer mapped by the own
        script and every other unit on its own, placed with 7.6% more

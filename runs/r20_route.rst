@@ -26,7 +26,7 @@ setup after the tree                        -0.135 ns           +0.276 ns       
 hold at ff after the tree                   +0.046 ns           +0.049 ns           +0.050 ns
 global route, first pass: demand            22.1%               24.8%               22.4%
 global route, first pass: overflow          0                   31                  0
-global route, first pass: extra            0, 2 min            81, 57 min          13, 2.5 min
+global route, first pass: extra             0, 2 min            81, 57 min          13, 2.5 min
 iterations and time
 ==========================================  ==================  ==================  ==================
 
@@ -38,3 +38,31 @@ spends 1.11 ns in an or4b, 2.17 ns in three maj3 stages of the corner
 address add, and its last 1.72 ns in five wire repeaters (one buf_12, four
 buf_16) to the capture flop, which stands far from its logic, by the
 classifier SRAM whose address it holds.
+
+Global route
+------------
+
+The first pass ended with no overflow after 13 extra iterations in
+2.5 minutes, at 22.45% demand (met1 30.4%) and 7.107 m of wire. The
+global-route repair started from -0.318 ns at ss on 975 endpoints below
+its 1.0 ns margin and ended at -0.193 ns, the worst endpoint
+``u_sequencer.f1_address[3]`` (376 cells resized, 187 buffers, 14 gates
+cloned); the hold repair added 78 buffers and reached +0.050 ns at ff.
+The second pass ended with no overflow (met1 31.4%, 22.45% in all).
+
+The stage then stopped twice after its timing figures, each time on a
+held SRAM neighbour, and was run again from the tree's database:
+
+- antenna repair would not connect a diode to a held SRAM pin net
+  (ODB-0373, net ``_23810_``); the nets' marks are now lifted before
+  antenna repair (commit cab60cc);
+- the placement check after antenna repair found six held capture flops
+  (``u_band.port0_pixels[7]``, ``u_band.port1_upright[52]`` and four
+  more) inside their neighbours' padding (DPL-0033): a fixed cell that is
+  resized or gains a diode beside it breaks the padding. From global
+  route on the held cells may move again and only their SRAM pin nets
+  stay held (design review DR30).
+
+With the integral's path gone, the sequencer's address path of DR25's
+r18b trial is the worst again, -0.193 ns at global route after the
+repair; r18's worst at the same point was -0.224 ns on the integral.

@@ -244,6 +244,16 @@ of r05.
      - 31 (first pass)
      - \-
      - \-
+   * - r20
+     - 17106be to 034b3a2
+     - global route (stopped after its repair)
+     - 38,851 synthesized
+     - -0.193
+     - \-
+     - +0.050
+     - 0
+     - \-
+     - \-
 
 Run r05 is the first that the committed flow takes to a GDS, and the first
 whole sign-off run. Its cell count and area leave out taps, fill and the
@@ -347,4 +357,8 @@ tree, where setup met at ss for the first time on the current design; its
 WNS, TNS and hold are the tree stage's. Its netlist placed with 7.6% more
 wire, the first global-route pass overflowed, and the run was stopped in
 the global-route repair (DR31, runs/r19_route.rst, runs/r19_synthesis.rst).
+r20 maps the integral alone by the own script; its WNS and hold are the
+global-route repair's own figures, after which the stage stopped on held
+SRAM neighbours in antenna repair and the placement check (DR30,
+runs/r20_route.rst).
 

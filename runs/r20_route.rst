@@ -63,6 +63,23 @@ held SRAM neighbour, and was run again from the tree's database:
   route on the held cells may move again and only their SRAM pin nets
   stay held (design review DR30).
 
+The third try ran through (1,839 s; ``make route-global`` at commit
+034b3a2). Its repair gave the same figures (-0.193 ns, 78 hold buffers),
+and its summary after the antenna repair reads::
+
+   setup_wns_ss_ns  -0.231
+   setup_tns_ss_ns  -0.627
+   hold_wns_ff_ns   -0.054
+   hold_wns_ss_ns   0.140
+   antenna_diodes   2852
+
+against r18's -0.224 ns (TNS -0.683), +0.034 ns at ff and 2,906 diodes at
+the same point. The hold at ff went from +0.050 to -0.054 ns across the
+antenna repair, whose jumpers and diodes the hold repair did not see;
+which endpoint was not read. The congestion map is
+runs/r20_congestion.png. The run was not taken further in this session.
+
 With the integral's path gone, the sequencer's address path of DR25's
 r18b trial is the worst again, -0.193 ns at global route after the
-repair; r18's worst at the same point was -0.224 ns on the integral.
+repair and -0.231 ns at the end of the stage; r18's worst at the same
+point was -0.224 ns on the integral.

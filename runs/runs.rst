@@ -245,12 +245,12 @@ of r05.
      - \-
      - \-
    * - r20
-     - 17106be to 034b3a2
-     - global route (stopped after its repair)
+     - 034b3a2 (third try)
+     - global route
      - 38,851 synthesized
-     - -0.193
-     - \-
-     - +0.050
+     - -0.231
+     - -0.627
+     - -0.054
      - 0
      - \-
      - \-
@@ -357,8 +357,7 @@ tree, where setup met at ss for the first time on the current design; its
 WNS, TNS and hold are the tree stage's. Its netlist placed with 7.6% more
 wire, the first global-route pass overflowed, and the run was stopped in
 the global-route repair (DR31, runs/r19_route.rst, runs/r19_synthesis.rst).
-r20 maps the integral alone by the own script; its WNS and hold are the
-global-route repair's own figures, after which the stage stopped on held
-SRAM neighbours in antenna repair and the placement check (DR30,
-runs/r20_route.rst).
+r20 maps the integral alone by the own script; its figures are the global
+route stage's summary after antenna repair, from its third try, the first
+two having stopped on held SRAM neighbours (DR30, runs/r20_route.rst).
 

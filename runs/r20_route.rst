@@ -77,7 +77,7 @@ against r18's -0.224 ns (TNS -0.683), +0.034 ns at ff and 2,906 diodes at
 the same point. The hold at ff went from +0.050 to -0.054 ns across the
 antenna repair, whose jumpers and diodes the hold repair did not see;
 which endpoint was not read. The congestion map is
-runs/r20_congestion.png. The run was not taken further in this session.
+runs/r20_congestion.png. The run was not taken further: no detailed route, repair round or sign-off.
 
 With the integral's path gone, the sequencer's address path of DR25's
 r18b trial is the worst again, -0.193 ns at global route after the

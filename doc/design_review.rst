@@ -455,6 +455,40 @@ neighbours) found the faults below in its tree stage and global route.
        the trials, 1.4% more wire than r18).
      - runs r19, r20
 
+Eighth review
+-------------
+
+Run r20's tree stage and global route found the fault below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR32
+     - The sequencer's fetch address ``u_sequencer.f1_address`` is the
+       worst endpoint of r20 after the tree (+0.010 ns) and after the
+       global-route repair (-0.192 ns at ``f1_address[3]``): from
+       ``gen_type`` through the corner table (about 3.3 ns at ss), the
+       carry-save step and the six-bit add of the column (3.8 ns), the
+       bank select, and 1.7 ns of five wire repeaters to the flop held
+       beside its SRAM address pins; the capture leaf is 0.9 ns earlier
+       than the launch leaf.
+     - major
+     - The corner table is read a cycle ahead (RTL, ``corner_point`` in
+       rtl/fde_sequencer.v): two registers hold the entries at
+       ``gen_index`` and the one after, loaded with ``gen_index`` itself
+       from the entries at its next value, so that the table is no
+       longer in series with the adds. Netlist slack at ss with ideal
+       clocks (OpenSTA on the synthesized netlist, no wires) to
+       ``f1_address``: 2.242 ns in r20's netlist, 4.474 ns in r21's.
+     - function groups of signoff (bench, coverage, mutants) on the
+       changed RTL; run r21
+
 Results so far
 --------------
 

@@ -860,11 +860,28 @@ wire [4:0] corner_coefficient [0:1];
 wire [1:0] grid_last_i = grid_columns(gen_type);
 wire [1:0] grid_last_j = grid_rows(gen_type);
 
+// The table is read one cycle ahead: corner_point holds the entry of gen_type at gen_index and
+// the one after, loaded with gen_index itself (the same launch, take_b and take_a order) from
+// the entries at the next index, so that the table is not in series with the address adds.
+wire [3:0] index_next = gen_index + 4'd1;
+wire [3:0] index_after = gen_index + 4'd2;
+wire take_a;
+wire take_b;
+reg [8:0] corner_point [0:1];
+
 genvar slot;
 generate
     for (slot = 0; slot < 2; slot = slot + 1) begin : g_corner
         localparam [3:0] STEP = slot;
-        wire [8:0] point = corner(gen_type, gen_index + STEP);
+        always @(posedge clk) begin
+            if (launch)
+                corner_point[slot] <= corner(launch_shape[3:1], STEP);
+            else if (take_b)
+                corner_point[slot] <= corner(gen_type, index_after + STEP);
+            else if (take_a)
+                corner_point[slot] <= corner(gen_type, index_next + STEP);
+        end
+        wire [8:0] point = corner_point[slot];
         wire [1:0] grid_i = point[8:7];
         wire [1:0] grid_j = point[6:5];
         wire [5:0] offset_i = grid_i[1] ? (grid_i[0] ? gen_width_3 : {gen_width, 1'b0}) : (grid_i[0] ? {1'b0, gen_width} : 6'd0);
@@ -932,8 +949,6 @@ reg f_tilted;
 
 wire empty_word = corner_count == 4'd0;
 wire [3:0] item_count = corner_count + {3'd0, gen_extra};
-wire [3:0] index_next = gen_index + 4'd1;
-wire [3:0] index_after = gen_index + 4'd2;
 wire a_extra = gen_extra & (gen_index == corner_count);
 wire b_extra = gen_extra & (index_next == corner_count);
 wire a_last = empty_word | (index_next == item_count);
@@ -954,8 +969,8 @@ wire [4:0] b_coefficient = b_extra ? extra_coefficient : corner_coefficient[1];
 // Port 0 is free for an item that reads nothing.
 wire f0_issued = f0_present & (!f0_fetch | fetch0_grant);
 wire consumed = !f0_present | f0_issued;
-wire take_a = gen_active & (consumed | !f0_last);
-wire take_b = gen_active & consumed & !a_last;
+assign take_a = gen_active & (consumed | !f0_last);
+assign take_b = gen_active & consumed & !a_last;
 
 assign gen_finish = (take_a & a_last) | (take_b & b_last);
 

@@ -254,6 +254,16 @@ of r05.
      - 0
      - \-
      - \-
+   * - r21
+     - 6ee27d5 (RTL), flow 034b3a2
+     - global route
+     - 39,070 synthesized
+     - +0.127
+     - 0.000
+     - +0.030
+     - 0
+     - \-
+     - \-
 
 Run r05 is the first that the committed flow takes to a GDS, and the first
 whole sign-off run. Its cell count and area leave out taps, fill and the
@@ -360,4 +370,8 @@ the global-route repair (DR31, runs/r19_route.rst, runs/r19_synthesis.rst).
 r20 maps the integral alone by the own script; its figures are the global
 route stage's summary after antenna repair, from its third try, the first
 two having stopped on held SRAM neighbours (DR30, runs/r20_route.rst).
+r21 reads the sequencer's corner table a cycle ahead (DR32); its figures
+are the global route stage's summary after antenna repair, where setup
+is met for the first time at that point (runs/r21_route.rst). r20's
+detailed route was stopped for it.
 

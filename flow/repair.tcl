@@ -115,7 +115,10 @@ est::set_parasitics_src placement
 # u_band.u_upright_0/din0[5]) and 6 over their capacitance limit, so slew
 # and capacitance are repaired with a fifth in hand.
 repair_design -slew_margin $repair_electrical_margin -cap_margin $repair_electrical_margin
-repair_timing -setup -setup_margin $setup_margin
+# Buffer removal is left out on the routed database: the incremental
+# global route merges the two nets' wires, and in run r21 it found no
+# routed segment at the removed buffer's pin (GRT-0703) in the first move
+repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin
 
 # Only new and resized cells move

@@ -458,7 +458,7 @@ neighbours) found the faults below in its tree stage and global route.
 Eighth review
 -------------
 
-Run r20's tree stage and global route found the fault below.
+Runs r20 and r21 and a read of r18's final database found the faults below.
 
 .. list-table::
    :header-rows: 1
@@ -488,6 +488,33 @@ Run r20's tree stage and global route found the fault below.
        ``f1_address``: 2.242 ns in r20's netlist, 4.474 ns in r21's.
      - function groups of signoff (bench, coverage, mutants) on the
        changed RTL; run r21
+   * - DR33
+     - The repeaters that the tree stage puts on long clock wires
+       (``repair_clock_nets``) are plain buffers of the repair's choice,
+       buf_4 to buf_16: 116 on clock nets in r21's routed database (8
+       buf_4, 43 buf_6, 41 buf_8, 7 buf_12, 14 buf_16, 3 clkbuf_8). In
+       r18's final database ``wire5849`` (buf_4) drives 248 fF on the
+       ``clk`` trunk with 1.07 ns of slew at ss and, with ``wire5848``
+       after it, takes 1.51 ns of the clock path (early arrival at ss)
+       to ``u_integral.low_pixels[25]``, the latest sink of the own skew
+       check (0.996 ns at ss). At the tree the same check on r21 reads
+       0.472 ns on placement estimates.
+     - major
+     - Open. The repeaters are to be sized for the routed wire, as the
+       tree's own buffers are; not yet built or run.
+     - own skew check
+   * - DR34
+     - The repair round's setup repair on the routed database stopped in
+       its first move in run r21 (GRT-0703: no routed segment at a pin
+       position, in the incremental global route). Lifting the held SRAM
+       pin nets before it did not help (second try, same stop).
+     - major
+     - The round's setup repair runs without buffer removal, whose merge
+       of two nets' wires is the incremental global route's step that
+       looks for a segment at the removed buffer's pin (commit 182c002);
+       the third try ran through its timing repair. That this was the
+       move that stopped is inferred from the message, not traced.
+     - repair stage of run r21
 
 Results so far
 --------------

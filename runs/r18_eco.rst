@@ -127,3 +127,34 @@ DRC the longest): SIGNOFF OPEN, 27 groups passed, open: slack, clocks,
 electrical, with the figures above (setup -0.540128 ns, hold
 +0.019719 ns, power 165.412 mW, cell area 741,851 um2); the record group
 is not applicable on a run that writes the record.
+
+Slew repair trials, not taken
+-----------------------------
+
+Two changes to the ECO's slew repair were tried on the same base (r18's
+final database and the parasitics of its whole sign-off run), each a
+``make eco`` on 4 threads, aimed at the worst pin above, a buf_8 whose
+four loads stand 720 um away on 576 fF of extracted wire, where the
+repair had put a buf_16 beside the driver (``load_slew2362``):
+
+- wire repeaters every 500 um on every net (``repair_design
+  -max_wire_length 500``): the repair found 2,744 long wires and added
+  4,051 buffers; 4,467 cells were new or resized, over the 4% share, and
+  detailed placement found no place for five of them (DPL-0036, the
+  stage stopped);
+- wire repeaters every 300 um on the 16 nets still over the limit after
+  the first slew repair, every other net held for that repair: 12
+  buffers on 11 nets, and the repair's estimate fell from 40 to 20 pins
+  over the limit. After the ECO's route and extraction (150 minutes on a
+  loaded machine) the summary reads setup -0.547 ns (TNS -2.6) at ss,
+  hold +0.019 ns at ff, 91 slew and 1 capacitance violations and 2
+  antenna nets, against -0.540 ns, +0.020 ns, 90, 0 and 0 without it.
+  ``_52068_/A`` went from 2.81 to 1.96 ns, and the worst is now
+  ``wire769/A`` at 2.65 ns, then ``u_variance.g_block[2].sums[2]/SCD`` at
+  2.57 ns.
+
+Neither is committed. Both show the same gap: the repair's estimate on
+the nets it makes or reroutes (20 to 40 pins over the limit) is well
+under the extraction after the ECO's route (90 or 91 pins), so the slew
+that the ECO faces is set on wires that the repair does not see as they
+are routed. Which nets grow, and by how much, was not read.

@@ -515,6 +515,18 @@ Runs r20 and r21 and a read of r18's final database found the faults below.
        the third try ran through its timing repair. That this was the
        move that stopped is inferred from the message, not traced.
      - repair stage of run r21
+   * - DR35
+     - The sign-off's placement check fails on r21's routed database: 577
+       cells over the tap distance, the worst ``clock_pad_1_10346948`` at
+       47.84 um. The global route and repair stages let every fixed
+       instance go (the change of DR30 for the held SRAM neighbours), the
+       tap cells and the SRAMs among them; against the placed database
+       1,790 of r21's tap cells stand elsewhere on the final one, the
+       SRAMs where they were.
+     - major
+     - Only logic cells are let go (master type CORE); taps and SRAMs
+       stay fixed (flow/route.tcl, flow/repair.tcl). Not yet run.
+     - placement group of the sign-off (run r21nr)
 
 Results so far
 --------------

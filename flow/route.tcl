@@ -39,9 +39,12 @@ if {$step eq "global"} {
     # A fixed cell keeps its place through legalization, but once resized it
     # breaks its neighbours' padding (DPL-0033 on six held capture flops in
     # run r20's global route), so from global route on the held cells may
-    # move again and only their SRAM pin nets stay held
+    # move again and only their SRAM pin nets stay held. Only logic cells are
+    # let go: the SRAMs and the tap cells are fixed as well, and in run r21
+    # legalization moved taps that this loop had let go (577 cells over the
+    # tap distance in the sign-off's placement check, DR35)
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[$inst getPlacementStatus] eq "FIRM"} { $inst setPlacementStatus PLACED }
+        if {[$inst getPlacementStatus] eq "FIRM" && [[$inst getMaster] getType] eq "CORE"} { $inst setPlacementStatus PLACED }
     }
 
     set ::clock_tree_built 1

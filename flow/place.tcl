@@ -116,6 +116,10 @@ connect_supplies
 # Legalizing moves some repair buffers far from their loads, so the design
 # is repaired once more and legalized again.
 detailed_placement
+# The SRAM pin nets and their cells are held before this repair: in run
+# r21 it put a clkbuf_1 (load_slew5775, load_slew5774) between the buf_8
+# drivers above and two address pins of u_band.u_upright_0 (DR27)
+hold_sram_neighbours
 estimate_parasitics -placement
 repair_design
 detailed_placement
@@ -126,7 +130,6 @@ foreach net [list $power_net $ground_net] {
 }
 check_constraints place
 
-hold_sram_neighbours
 write_db $build/place.odb
 write_def $build/place.def
 write_verilog $build/place.v

@@ -183,7 +183,23 @@ foreach port {clk reg_clk} {
 # pin. Left to the default, the port buffer drove that wire alone (0.58 pF,
 # 1.9 ns to the root at ss on the spread floorplan), so clock wires are
 # buffered at the tree's own buffer distance.
+set before_repeaters {}
+foreach inst [$block getInsts] { dict set before_repeaters [$inst getName] 1 }
 repair_clock_nets -max_wire_length $clock_buffer_distance
+# The repeaters come as plain buffers of the repair's choice, down to buf_4;
+# in run r18 a buf_4 drove 248 fF of the clk trunk with 1.07 ns of slew at
+# ss (DR33). Each gets the root buffer's cell.
+set root_master [[ord::get_db] findMaster $clock_root_buffer]
+set sized 0
+foreach inst [$block getInsts] {
+    if {[dict exists $before_repeaters [$inst getName]]} continue
+    if {[[$inst getMaster] getName] ne $clock_root_buffer} {
+        if {![$inst swapMaster $root_master]} { error "clock repeater [$inst getName]: no swap to $clock_root_buffer" }
+        incr sized
+    }
+}
+puts "clock wire repeaters: $sized sized to $clock_root_buffer"
+unset before_repeaters
 detailed_placement
 connect_supplies
 

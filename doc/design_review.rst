@@ -386,7 +386,14 @@ Run r18's final database and the own checks on it found the faults below.
        and held output cells in place and holds the nets between them
        and the SRAM pins from repair (``hold_sram_neighbours`` in
        flow/common.tcl, set again by each stage that reads a database).
-       Not yet seen on a final database.
+       Run r21 (routed, without the repair round) still has the two
+       pins on clkbuf_1 cells, ``load_slew5775`` and ``load_slew5774``,
+       already on the placed database: the placement stage's second
+       electrical repair, after legalization, ran before the nets were
+       held. From commit acc027a on, the nets and cells are
+       held before that repair (flow/place.tcl); on run r22's placed
+       database all 220 pins are on a buf_8 or a tie cell. Not yet seen
+       on a final database.
      - review checks, DR8 (run r18)
    * - DR28
      - ``u_classifiers.u_low.u_macro/dout0[25]`` drives its one cell
@@ -395,7 +402,10 @@ Run r18's final database and the own checks on it found the faults below.
      - minor
      - Which stage moved or replaced the load was not read. From run r19
        on, the held cell is fixed in place and its net held, as for
-       DR27. Not yet seen on a final database.
+       DR27. In run r21 the load (``sram_output_5960``, buf_12) stands
+       where placement put it through the tree and moves about 20 um in
+       the global route stage, which lets the held cells go (DR30); the
+       floorplan check on r21's routed database reads 42.8 um. Open.
      - floorplan check (run r18)
    * - DR29
      - The ECO headroom check crashed on its bad bound (a port, then a
@@ -500,8 +510,10 @@ Runs r20 and r21 and a read of r18's final database found the faults below.
        check (0.996 ns at ss). At the tree the same check on r21 reads
        0.472 ns on placement estimates.
      - major
-     - Open. The repeaters are to be sized for the routed wire, as the
-       tree's own buffers are; not yet built or run.
+     - The tree stage gives every repeater of ``repair_clock_nets`` the
+       root buffer's cell, clkbuf_16 (commit 29a3319); run r22 takes
+       it to global route only. Open until a routed database shows the
+       skew.
      - own skew check
    * - DR34
      - The repair round's setup repair on the routed database stopped in
@@ -525,7 +537,9 @@ Runs r20 and r21 and a read of r18's final database found the faults below.
        SRAMs where they were.
      - major
      - Only logic cells are let go (master type CORE); taps and SRAMs
-       stay fixed (flow/route.tcl, flow/repair.tcl). Not yet run.
+       stay fixed (flow/route.tcl, flow/repair.tcl). On run r22's
+       global-route database no tap cell or SRAM has moved. Not yet seen
+       on a final database.
      - placement group of the sign-off (run r21nr)
 
 Results so far

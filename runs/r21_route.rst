@@ -95,3 +95,98 @@ ff are SRAM input pins of the band store (+0.030 ns at
 Run r20's detailed route (started from its global-route database) was
 stopped after 56 minutes at 36 violations, since r21 met setup at global
 route and took its place; r20 has no routed database.
+
+Detailed route
+--------------
+
+``make route`` (5,125 s, 8 threads, flow of commit 034b3a2): the first
+detailed route reached no violation after 13 passes (67,705 after the
+first). The antenna check then found 249 nets over the ratio; the three
+antenna rounds left 21, 4 and 2 nets, each reroute ending with no
+violation. The routed database keeps 2 antenna nets.
+
+Extracted (the repair round's own extraction), the routed database reads::
+
+   before   setup -0.751 ns (TNS -118.9) at ss, hold -0.059 ns at ff,
+            -0.090 ns at ss, 1132 slew and 145 capacitance violations
+
+against +0.127 ns, +0.030 ns at ff and 0 TNS at global route: detailed
+routing took 0.88 ns of setup (r18: from -0.224 to -0.904 ns).
+
+Repair round
+------------
+
+The repair round on this database stopped twice in its setup repair's
+first move (GRT-0703, no routed segment at a pin position; design review
+DR34): once as committed, once with the held SRAM pin nets lifted before
+the setup repair. The third try runs the setup repair without buffer
+removal (commit 182c002). Its electrical repair resized 245 cells and
+added 203 buffers on 310 nets; its setup repair went from -0.737 to
+-0.518 ns on the repair's estimates (91 cells resized, 37 buffers, 16
+clones, 10 pin swaps; the worst endpoint then a diode on the reset net,
+``ANTENNA_1648/DIODE``, under the reset's path delay bound), and its hold
+repair added 218 buffers, from -0.090 to +0.051 ns. The reroute of the
+changed nets started from 19,750 violations and reached 85 after six
+passes; the seventh pass (on guide tiles) stood at 80% after 28 minutes
+and wrote nothing more in the next 15, and the stage was stopped there,
+43 minutes into that pass. r21 has no repaired database.
+
+r21nr: the routed database judged without the repair round
+----------------------------------------------------------
+
+Since the repair round did not end, the routed database was taken to a
+GDS without it (``REPAIR_ROUNDS=0 make repair finish gds`` in a copy of
+the build folder, commit 182c002), as run r18nr was, and judged by a whole
+``signoff run signoff/fde.toml -j 8`` (not recorded) and by the own checks
+of ``make own-checks-final``, each script run directly on the same
+database (make would have run the repair round first); its bad-bound runs
+(``bounds-bad``, ``review-checks-bad``) were not run.
+
+The run (5,178 s for its longest group, DRC) ends with ``SIGNOFF FAIL fde
+(not signed off): 23 passed; failed: placement, record; open: antenna,
+slack, clocks, electrical``. Sign-off groups that pass: DRC, LVS, design, size, structure, bench, equiv,
+crossings, coverage, parasitics, corners, grid, power, exceptions,
+constrained, sdc, gatesim, routing, macros, ir, rtl, mutants, goals
+(frozen, lock, rebuilt, levels and faults not applicable). Open or
+failing:
+
+- slack: setup at ss -0.636 ns in ``func`` on 225 endpoints (TNS
+  -59.46 ns), the worst in the variance unit
+  (``u_variance.block_squares[64]`` to ``g_block[0].squares[83]``); in
+  ``shift`` the reset's recovery at ss -0.673 ns on 127 endpoints
+  (``rst_n`` to ``u_variance.pixel_subtract``) and -0.592 ns from
+  ``rst_n`` to an antenna diode on the reset net; hold -0.090 ns at ss,
+  -0.089 ns at tt and -0.059 ns at ff (5, 57 and 74 endpoints), all
+  before any repair round;
+- electrical: 1,130 pins over the slew limit at ss (worst 2.44 ns at
+  ``_53210_/X`` and a diode on its net) and 145 over capacitance, 25 and
+  2 at tt;
+- antenna: 2 nets (``net9947`` on met3 at ``u_integral.low_pixels[17]``,
+  ratio 1,563 against 400; ``net2835`` on met1, 429);
+- clocks: clock-pin slew at tt 163.1 ps against 150 on 19 of 11,396
+  pins (worst ``u_variance.lead_square[13]``); r18 had 167.4 ps on 149
+  pins, so the leaf split (DR24) took most of them;
+- record (FAIL): the figures recorded from r18 in runs/signoff.csv no
+  longer match (synthesized cells 39,060 against 38,069, excepted
+  endpoints 1,122 against 1,120); the record is rewritten only by a
+  recorded run on a database that is to stand;
+- placement (FAIL): 577 cells over the tap distance, the worst
+  ``clock_pad_1_10346948`` at 47.84 um; 1,790 tap cells moved after
+  placement, let go by the global route stage (DR35, fix in 7104d2e, not
+  yet run).
+
+Own checks on the same database: scan shift through every chain and the
+four-state netlist simulation pass; hold-buffer share 1.14% (838 cells)
+passes; the ECO headroom check passes its bound (4,404 pins on 734 nets
+over 1.0 ns and 118 hold endpoints under 20 ps at ff against a budget of
+2,096 instances, before any repair round). The clock skew check fails:
+0.943 ns at ss (min 9.086, max 10.028 ns, the latest sink
+``u_band.port1_upright[24]``) and 0.338 ns at ff, against 0.7 ns (r18:
+0.996 ns; 0.472 ns on r21's tree database with placement estimates,
+DR33). The floorplan check fails on one item, DR28
+(``u_classifiers.u_low.u_macro/dout0[27]`` 42.8 um from its load). The
+review checks fail three items, DR27: ``u_band.u_upright_0``'s
+``addr1[5]`` and ``addr1[6]`` on clkbuf_1 cells, 0.231 ns of transition
+against 0.15 ns; the cells are there on the placed database already
+(fix in acc027a, not yet run). DR11's capture-flop slacks are positive
+(U0 4.528, U3 7.509, T0 2.351, T3 6.985 ns).

@@ -264,6 +264,26 @@ of r05.
      - 0
      - \-
      - \-
+   * - r21nr
+     - 182c002
+     - routed, no repair round (the round stopped); GDS; whole sign-off
+     - 55,660
+     - -0.636
+     - -59.46
+     - -0.059
+     - 0
+     - 0
+     - 740,319
+   * - r22
+     - 29a3319
+     - global route
+     - 39,070 synthesized
+     - -0.033
+     - -0.033
+     - +0.045
+     - 0
+     - \-
+     - \-
 
 Run r05 is the first that the committed flow takes to a GDS, and the first
 whole sign-off run. Its cell count and area leave out taps, fill and the
@@ -374,4 +394,12 @@ r21 reads the sequencer's corner table a cycle ahead (DR32); its figures
 are the global route stage's summary after antenna repair, where setup
 is met for the first time at that point (runs/r21_route.rst). r20's
 detailed route was stopped for it.
+Its detailed route ended with no violation; on the extracted routed
+database setup is -0.751 ns and hold -0.059 ns at ff. The repair round
+stopped twice on GRT-0703 (DR34), and its third try's reroute stalled and
+was stopped, so r21nr is the routed database taken to a GDS without the
+round and judged by a whole sign-off run (its WNS, TNS and hold are the
+sign-off's in ``func``; cells and area from flow/finish.tcl's summary).
+r22 takes the three flow fixes found on r21nr (DR27, DR33, DR35) to
+global route (runs/r22_route.rst).
 

@@ -80,9 +80,17 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 
 # RESETS
-# Start points for the reset bounds below
-set_input_delay {*}$outside 0.0 [get_ports rst_n]
-set_input_delay {*}$register_outside 0.0 [get_ports reg_rst_n]
+# Start points for the reset bounds below. In shift the bypass hands each
+# port reset straight to every register's reset pin, so the bound below is
+# the reset tree's own delay from the port. These starts count from the
+# clock edge itself, not from the mean clock arrival: set_max_delay
+# -ignore_clock_latency drops the capture clock's latency but keeps an
+# input delay's reference pin, and at the mean arrival (8.1 ns at ss on
+# run r23's tree) the 12 ns bound left 3.9 ns for a tree of over 11,000
+# pins (r21nr: -0.673 ns at ss from rst_n). In func the ports reach only
+# the synchronizer flops and keep the mean arrival (fde_func.sdc).
+set_input_delay -clock clk 0.0 [get_ports rst_n]
+set_input_delay -clock reg_clk 0.0 [get_ports reg_rst_n]
 # Both resets assert asynchronously and are released through a reset
 # synchronizer, which test_mode bypasses. The path to every register's reset
 # pin is bounded by one functional core clock period.

@@ -541,6 +541,23 @@ Runs r20 and r21 and a read of r18's final database found the faults below.
        global-route database no tap cell or SRAM has moved. Not yet seen
        on a final database.
      - placement group of the sign-off (run r21nr)
+   * - DR36
+     - In shift the reset bound fails at ss (r21nr: -0.673 ns from
+       ``rst_n`` on 127 endpoints). The port's start point carried the
+       mean clock arrival as its reference pin, and set_max_delay
+       -ignore_clock_latency drops only the capture clock's latency, so
+       the data started 8.144 ns late on run r23's tree (placement
+       estimates) and the 12 ns bound left 3.9 ns for the bypass mux and
+       a reset tree of over 11,000 pins (3.2 ns on the same database).
+     - major
+     - In the shift SDC the port resets count from the clock edge (no
+       reference pin), so the bound is the tree's own delay. In func the
+       ports reach only the synchronizer flops and keep the mean arrival
+       (in shift, with it, those flops had 4.0 ns of slack; func was not
+       queried). The early sign-off run passes the sdc,
+       constrained and exceptions groups with it and notes both ports as
+       timed by set_max_delay alone.
+     - slack group of the sign-off in shift
 
 Results so far
 --------------

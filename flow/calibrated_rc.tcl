@@ -1,5 +1,6 @@
 # Placement estimates take the measured averages, and global-route
-# estimates the LEF value of each layer scaled by the same ratio
+# estimates the LEF value of each layer scaled by that layer's ratio
+# (flow/settings_back.tcl)
 proc set_calibrated_rc {} {
     global wire_rc layer_rc_scale signal_layers
     foreach corner {ss ff} {
@@ -13,8 +14,8 @@ proc set_calibrated_rc {} {
             set layer_resistance [expr {[$layer getResistance] / $width * 1e-3}]
             set layer_capacitance [expr {[$layer getCapacitance] * $width + 2 * [$layer getEdgeCapacitance]}]
             set_layer_rc -corner $corner -layer $name \
-                -resistance [expr {$layer_resistance * [dict get $layer_rc_scale($corner) resistance]}] \
-                -capacitance [expr {$layer_capacitance * [dict get $layer_rc_scale($corner) capacitance]}]
+                -resistance [expr {$layer_resistance * [dict get $layer_rc_scale($corner) $name resistance]}] \
+                -capacitance [expr {$layer_capacitance * [dict get $layer_rc_scale($corner) $name capacitance]}]
         }
     }
 }

@@ -1,13 +1,30 @@
 # PARASITICS
-# Extraction of the first routed layout with the kit's calibre rules gave
-# 0.153 fF/um and 1.57 ohm/um at ss and 0.126 fF/um and 1.15 ohm/um at ff,
-# averaged over every signal and clock net with its vias. The technology
-# LEF gives 0.076 to 0.088 fF/um, half of that, so every estimate is
-# scaled to the extraction.
-set wire_rc(ss) {resistance 1.57e-3 capacitance 1.53e-4}   ;# kohm/um, pF/um
-set wire_rc(ff) {resistance 1.15e-3 capacitance 1.26e-4}
-set layer_rc_scale(ss) {resistance 1.76 capacitance 1.87}  ;# on the LEF values, for global-route estimates
-set layer_rc_scale(ff) {resistance 1.29 capacitance 1.53}
+# The values are scripts/calibrate_rc.py's least-squares fit of run r23's
+# routed database to its extraction with the kit's calibre rules (max at
+# ss, min at ff), over the 7,940 nets longer than 200 um, whose estimates
+# set the timing (median error of the capacitance fit 5.8% at ss).
+# Up to run r23 one ratio served every layer, the average over all nets of
+# the first routed layout (1.87 on the LEF capacitance at ss). The long
+# nets run on met3 and met4, where the extraction reads 2.64 and 2.67 times
+# the LEF capacitance, so r23's long variance nets read 1.45 to 1.7 times
+# their global-route estimate once extracted, and setup went from
+# -0.033 ns at global route to -1.128 ns on the routed database.
+# Placement estimates take the length-weighted average of those nets, vias
+# included; global-route estimates take each layer's ratio to the LEF.
+set wire_rc(ss) {resistance 1.50e-3 capacitance 1.99e-4}   ;# kohm/um, pF/um
+set wire_rc(ff) {resistance 0.96e-3 capacitance 1.63e-4}
+set layer_rc_scale(ss) {
+    met1 {resistance 1.86 capacitance 2.11}
+    met2 {resistance 1.88 capacitance 1.99}
+    met3 {resistance 1.20 capacitance 2.64}
+    met4 {resistance 1.28 capacitance 2.67}
+}
+set layer_rc_scale(ff) {
+    met1 {resistance 1.05 capacitance 1.83}
+    met2 {resistance 1.07 capacitance 1.61}
+    met3 {resistance 0.53 capacitance 2.24}
+    met4 {resistance 0.61 capacitance 2.29}
+}
 
 # CLOCK TREE
 set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}

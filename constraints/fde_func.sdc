@@ -100,9 +100,15 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 
 # RESETS
-# Start points for the reset bounds below
-set_input_delay {*}$outside 0.0 [get_ports rst_n]
-set_input_delay {*}$register_outside 0.0 [get_ports reg_rst_n]
+# Start points for the reset bounds below. They count from the clock edge,
+# not from the mean clock arrival: set_max_delay -ignore_clock_latency drops
+# the capture clock's latency but keeps an input delay's reference pin, so
+# the 12 ns bound would hold the clock arrival as well (design review DR36).
+# In this mode the ports reach the synchronizer flops; the flow's own
+# reading leaves test_mode free, so it also times the bypass to every
+# register's reset pin, as the shift mode does.
+set_input_delay -clock clk 0.0 [get_ports rst_n]
+set_input_delay -clock reg_clk 0.0 [get_ports reg_rst_n]
 # Both resets assert asynchronously and are released through a reset
 # synchronizer. The assertion path is bounded by one core clock period.
 set_max_delay 12.0 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]

@@ -551,12 +551,13 @@ Runs r20 and r21 and a read of r18's final database found the faults below.
        a reset tree of over 11,000 pins (3.2 ns on the same database).
      - major
      - In the shift SDC the port resets count from the clock edge (no
-       reference pin), so the bound is the tree's own delay. In func the
-       ports reach only the synchronizer flops and keep the mean arrival
-       (in shift, with it, those flops had 4.0 ns of slack; func was not
-       queried). The early sign-off run passes the sdc,
-       constrained and exceptions groups with it and notes both ports as
-       timed by set_max_delay alone.
+       reference pin), so the bound is the tree's own delay (5caa0d1).
+       The func SDC took the same change after run r24's tree, where
+       the flow's own reading (test controls free) timed the bypass in
+       func too: with 11.6 ns of mean clock arrival the tree stage's
+       repair ended at -2.205 ns on these reset paths. The early sign-off
+       run passes the sdc, constrained and exceptions groups with the
+       shift change and notes both ports as timed by set_max_delay alone.
      - slack group of the sign-off in shift
 
 Results so far

@@ -392,8 +392,13 @@ Run r18's final database and the own checks on it found the faults below.
        electrical repair, after legalization, ran before the nets were
        held. From commit acc027a on, the nets and cells are
        held before that repair (flow/place.tcl); on run r22's placed
-       database all 220 pins are on a buf_8 or a tie cell. Not yet seen
-       on a final database.
+       database all 220 pins are on a buf_8 or a tie cell. On r23nr's
+       final database (the same flow) the review check still fails on
+       ``addr1[6]``, 0.228 ns: its buf_8 is a wire buffer that also
+       drives a repeater 294 um away, and the driver step took any near
+       buf_8 as enough. From the commit after 4ff68d3 on, a pin keeps its
+       driver only if it is that driver's one load (flow/place.tcl).
+       Not yet run.
      - review checks, DR8 (run r18)
    * - DR28
      - ``u_classifiers.u_low.u_macro/dout0[25]`` drives its one cell
@@ -405,7 +410,9 @@ Run r18's final database and the own checks on it found the faults below.
        DR27. In run r21 the load (``sram_output_5960``, buf_12) stands
        where placement put it through the tree and moves about 20 um in
        the global route stage, which lets the held cells go (DR30); the
-       floorplan check on r21's routed database reads 42.8 um. Open.
+       floorplan check on r21's routed database reads 42.8 um. On
+       r23nr's final database it reads 33.3 um, at
+       ``u_band.u_tilted_2.u_macro/dout0[0]``. Open.
      - floorplan check (run r18)
    * - DR29
      - The ECO headroom check crashed on its bad bound (a port, then a

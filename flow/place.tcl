@@ -68,8 +68,12 @@ connect_supplies
 
 # SRAM PIN DRIVERS
 # The address and mask pins need a strong driver close by. Each pin that is
-# not driven by an sram_driver within sram_driver_reach gets one just outside
-# the halo, on the side of the SRAM that carries the pin. Tied pins are left.
+# not driven by an sram_driver within sram_driver_reach, with the pin as its
+# only load, gets one just outside the halo, on the side of the SRAM that
+# carries the pin. Tied pins are left. A near buf_8 that also drives the
+# rest of its net is not enough: in run r23 the wire buffer on
+# u_band.u_upright_0's addr1[6] also drove a repeater 294 um away, and the
+# pin read 0.228 ns of transition against 0.15 ns (DR27).
 set reach [expr {round($sram_driver_reach * [[ord::get_db_block] getDbUnitsPerMicron])}]
 set offset [expr {round(($macro_halo + $row_height) * [[ord::get_db_block] getDbUnitsPerMicron])}]
 set added 0
@@ -93,7 +97,7 @@ foreach inst [[ord::get_db_block] getInsts] {
         set source [[$driver getInst] getBBox]
         set distance [expr {abs(([$source xMin] + [$source xMax]) / 2 - $x) +
                             abs(([$source yMin] + [$source yMax]) / 2 - $y)}]
-        if {$driver_cell eq $sram_driver && $distance <= $reach} continue
+        if {$driver_cell eq $sram_driver && $distance <= $reach && [llength [$net getITerms]] == 2} continue
         set sides [list [expr {$x - [$macro xMin]}] west [expr {[$macro xMax] - $x}] east \
             [expr {$y - [$macro yMin]}] south [expr {[$macro yMax] - $y}] north]
         switch [lindex [lsort -integer -stride 2 -index 0 $sides] 1] {

@@ -396,7 +396,7 @@ Run r18's final database and the own checks on it found the faults below.
        final database (the same flow) the review check still fails on
        ``addr1[6]``, 0.228 ns: its buf_8 is a wire buffer that also
        drives a repeater 294 um away, and the driver step took any near
-       buf_8 as enough. From the commit after 4ff68d3 on, a pin keeps its
+       buf_8 as enough. From commit c775daa on, a pin keeps its
        driver only if it is that driver's one load (flow/place.tcl).
        Not yet run.
      - review checks, DR8 (run r18)
@@ -532,8 +532,13 @@ Runs r20 and r21 and a read of r18's final database found the faults below.
        of two nets' wires is the incremental global route's step that
        looks for a segment at the removed buffer's pin (commit 182c002);
        the third try ran through its timing repair. That this was the
-       move that stopped is inferred from the message, not traced.
-     - repair stage of run r21
+       move that stopped is inferred from the message, not traced. In
+       run r23 the whole round ran to its end with this change (6,117 s,
+       no router violation, no antenna net); its reroute passes 8 to 15
+       alternate "guide tiles" passes on one core, about 10 minutes each,
+       so r21's reroute, stopped 43 minutes into its seventh pass, was
+       most likely slow and not hung.
+     - repair stage of run r21; r23
    * - DR35
      - The sign-off's placement check fails on r21's routed database: 577
        cells over the tap distance, the worst ``clock_pad_1_10346948`` at
@@ -566,6 +571,37 @@ Runs r20 and r21 and a read of r18's final database found the faults below.
        run passes the sdc, constrained and exceptions groups with the
        shift change and notes both ports as timed by set_max_delay alone.
      - slack group of the sign-off in shift
+   * - DR37
+     - Detailed routing takes 0.7 to 1.1 ns of setup (r18 0.68, r21 0.88,
+       r23 1.10 ns). In r23 the worst paths' long met3 and met4 nets hold
+       1.45 to 1.7 times the capacitance that global route estimated, at
+       about the length that it routed. The estimates scaled every
+       layer's LEF values by one ratio (1.87 at ss), an average over all
+       nets of the first routed layout, most of them short met1 and met2
+       nets; the extraction reads 2.64 and 2.67 on met3 and met4.
+     - major
+     - ``scripts/calibrate_rc.py`` fits each layer's capacitance and
+       resistance to a routed database's extraction, over its long nets;
+       the global-route estimates take each layer's ratio and the
+       placement estimates the long nets' average (commit 5ed4b9f, from
+       r23's extraction). Runs r24 and r25 take it: in r25 detailed
+       routing takes 0.49 ns of setup (-0.019 to -0.504 ns, TNS -8.0
+       against r23's -137.9), and over the worst endpoints the data delay
+       grows by 0.12 ns on average, against 0.61 ns in r23.
+     - runs r18, r21, r23 (runs/r23_route.rst)
+   * - DR38
+     - With the calibrated estimates every clock sink arrives 3.5 ns
+       later at the tree (11.0 to 11.9 ns at ss in r24, 7.8 to 8.5 ns in
+       r23): the root path carries 12 skew pads (r23: 8) and a chain of 9
+       delay buffers (r23: 5); the tree's hold repair finds 1,338 hold
+       endpoints (r23: 826) and adds 1,568 buffers in r24, where the
+       reset paths failed setup, and 258 in r25 (r23: 41).
+     - major
+     - Not traced. The sink spread, not the latency, is what setup sees
+       (with 5% derates on the clock cells outside the common path), but
+       the latency moves every port budget's reference and the hold
+       repair's load.
+     - tree stage of run r24 (runs/r24_route.rst)
 
 Results so far
 --------------

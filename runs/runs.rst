@@ -284,6 +284,46 @@ of r05.
      - 0
      - \-
      - \-
+   * - r23nr
+     - 94bdcf8
+     - routed, no repair round; GDS; whole sign-off
+     - 56,034
+     - -1.128
+     - -137.9
+     - -0.053
+     - 0
+     - 0
+     - 743,750
+   * - r23
+     - 94bdcf8
+     - repaired; GDS; whole sign-off, recorded
+     - 56,500
+     - -0.276
+     - -0.63
+     - +0.039
+     - 0
+     - 0
+     - 749,728
+   * - r24
+     - 5ed4b9f
+     - tree (stopped in global route)
+     - 39,070 synthesized
+     - -2.221
+     - -781.0
+     - +0.042
+     - \-
+     - \-
+     - \-
+   * - r25
+     - 4ff68d3
+     - routed, extracted (no repair round)
+     - 39,070 synthesized
+     - -0.504
+     - -8.0
+     - -0.102
+     - 0
+     - 0
+     - \-
 
 Run r05 is the first that the committed flow takes to a GDS, and the first
 whole sign-off run. Its cell count and area leave out taps, fill and the
@@ -402,4 +442,20 @@ round and judged by a whole sign-off run (its WNS, TNS and hold are the
 sign-off's in ``func``; cells and area from flow/finish.tcl's summary).
 r22 takes the three flow fixes found on r21nr (DR27, DR33, DR35) to
 global route (runs/r22_route.rst).
+r23 is r22's flow (commit 94bdcf8) run from synthesis on a new build
+machine, through detailed route and the repair round, which ran to its end
+(6,117 s); its figures are its recorded whole sign-off run's (SIGNOFF FAIL:
+24 groups pass; open slack, clocks, electrical; the antenna group failed
+only on its stale pending row). r23nr is its routed
+database taken to a GDS without the round and judged by a whole sign-off
+run (its WNS, TNS and hold are the repair stage's extraction of the routed
+database, the sign-off's own being the same setup and -0.063 ns of hold at
+tt; cells and area from flow/finish.tcl's summary). Detailed routing took
+1.10 ns of setup, traced to wire estimates that held met3 and met4 at
+about 70% of their extracted capacitance (runs/r23_route.rst). r24
+takes estimates calibrated per layer (commit 5ed4b9f) and was stopped at
+its tree, whose figures the row gives; r25 adds the functional SDC's reset
+start points (DR36) and was routed: detailed routing took 0.49 ns of setup
+there, against r23's 1.10 ns (its figures are the repair stage's
+extraction with no round run, runs/r24_route.rst).
 

@@ -597,9 +597,19 @@ Runs r20 and r21 and a read of r18's final database found the faults below.
        endpoints (r23: 826) and adds 1,568 buffers in r24, where the
        reset paths failed setup, and 258 in r25 (r23: 41).
      - major
-     - Not traced. The sink spread, not the latency, is what setup sees
-       (with 5% derates on the clock cells outside the common path), but
-       the latency moves every port budget's reference and the hold
+     - A trial (the tree stage of commit b0e71c5 on r25's placed
+       database, with only the clock wire estimates set back to r23's,
+       not committed) built an 8.5 ns tree (2.41 ns of setup skew before
+       the repair against r23's 2.45), 1,935 skew pads, and ended at
+       +0.168 ns of setup and +0.049 ns of hold at ff. The builder thus
+       makes the slower tree from the higher clock wire capacitance. The
+       old values are not the answer: r23's tree routed about 0.6 ns
+       later than its estimate (mean 8.73 ns at ss in its sign-off run),
+       and r25's routed later than its own. Open: the tree's plan
+       (delay buffers, padding target) on the calibrated estimates.
+       The sink spread, not the latency, is what setup sees (with 5%
+       derates on the clock cells outside the common path), but the
+       latency moves every port budget's reference and the hold
        repair's load.
      - tree stage of run r24 (runs/r24_route.rst)
 

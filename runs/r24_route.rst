@@ -37,9 +37,13 @@ every register, and the port's start point held the 11.6 ns mean clock
 arrival (DR36). The functional SDC took the same change as the shift SDC
 (commit 4ff68d3) and r24 was stopped in its global route stage.
 
-Why the tree is 3.5 ns slower with the new estimates, and why it finds
-1,338 hold endpoints where r23 found 826, was not traced (design review
-DR38).
+Why the tree is 3.5 ns slower with the new estimates was tried once:
+the tree stage of commit b0e71c5 run by hand on r25's placed database,
+with only the clock wire estimates set back to r23's (not committed),
+built an 8.5 ns tree with 1,935 skew pads and ended at +0.168 ns of setup
+and +0.049 ns of hold at ff (859 hold buffers). The builder makes the
+slower tree from the higher clock wire capacitance; what the tree should
+be on the calibrated estimates is open (design review DR38).
 
 r25
 ---

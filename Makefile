@@ -64,7 +64,7 @@ place-report: place
 	@cat $(BUILD)/reports/place.summary.rpt
 
 # CLOCK TREE, ROUTING AND FINISHING
-.PHONY: cts sram-lef route-global route repair finish gds
+.PHONY: cts sram-lef route-global route repair close close2 finish gds
 
 BACK = flow/settings_back.tcl $(COMMON)
 
@@ -94,8 +94,18 @@ repair: route
 	@$(STAGE) repair $(BUILD)/repair.odb "flow/repair.tcl flow/extract.tcl flow/calibrated_rc.tcl $(BACK) $(SDC) $(BUILD)/route.stamp" \
 	    env REPAIR_ROUNDS=$(REPAIR_ROUNDS) $(OPENROAD) flow/repair.tcl
 
-finish: repair
-	@$(STAGE) finish $(BUILD)/final.odb "flow/finish.tcl $(BACK) $(SDC) $(BUILD)/repair.stamp" \
+# The closing round mends what the repair round left, see flow/close.tcl
+close: repair
+	@$(STAGE) close $(BUILD)/close.odb "flow/close.tcl flow/settings_close.tcl flow/extract.tcl flow/calibrated_rc.tcl $(BACK) $(SDC) $(BUILD)/repair.stamp" \
+	    $(OPENROAD) flow/close.tcl
+
+# A second round on the first one's routing and extraction
+close2: close
+	@$(STAGE) close2 $(BUILD)/close2.odb "flow/close.tcl flow/settings_close.tcl flow/extract.tcl flow/calibrated_rc.tcl $(BACK) $(SDC) $(BUILD)/close.stamp" \
+	    env CLOSE_ROUND=2 $(OPENROAD) flow/close.tcl
+
+finish: close2
+	@$(STAGE) finish $(BUILD)/final.odb "flow/finish.tcl $(BACK) $(SDC) $(BUILD)/close2.stamp" \
 	    $(OPENROAD) flow/finish.tcl
 
 gds: finish

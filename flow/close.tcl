@@ -1,0 +1,587 @@
+source flow/common.tcl
+source flow/settings_back.tcl
+source flow/settings_close.tcl
+source flow/calibrated_rc.tcl
+
+# BUILD FOLDER
+set build [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/flow"}]
+set reports $build/reports
+set sram_lib $build/lib/[file tail $sram_lib]
+file mkdir $reports $build/logs
+set started [clock seconds]
+# Round 1 works on the repaired database, round 2 on round 1's, with the
+# extraction of its own routing
+set close_round [expr {[info exists ::env(CLOSE_ROUND)] ? $::env(CLOSE_ROUND) : 1}]
+if {$close_round ni {1 2}} { error "CLOSE_ROUND is $close_round, not 1 or 2" }
+set tag [expr {$close_round == 1 ? "close" : "close2"}]
+set close_input [expr {$close_round == 1 ? "repair" : "close"}]
+
+# The closing round mends, on the repaired and routed layout, what the
+# repair round left: it ends with antenna rounds whose diodes load the nets
+# again, and its hold buffers were timed on estimated wires. In run r23 it
+# left 22 pins over the slew limit (16 of them diodes on one net), 3 over
+# their capacitance limit, one clock leaf net over the clock slew limit at
+# tt, and 5 endpoints short of setup at ss by up to 0.276 ns, each behind
+# two or three hold buffers of 1.2 ns at ss while its hold slack at ff was
+# 0.36 ns. Each step below is aimed at one of those classes, and the
+# summary lists what each changed.
+read_views
+read_db $build/$close_input.odb
+dont_use_cells
+hold_sram_neighbours
+# As in the repair round, held logic cells may move again (DR35)
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "FIRM" && [[$inst getMaster] getType] eq "CORE"} { $inst setPlacementStatus PLACED }
+}
+set ::clock_tree_built 1
+read_constraints $sdc_func
+set_placement_padding -global -left $place_pad -right $place_pad
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set block [ord::get_db_block]
+
+# EXTRACTION
+# In a session of its own, see flow/extract.tcl
+proc extract {database tag} {
+    global build
+    exec env EXTRACT_DB=$database EXTRACT_OUT=$build/$tag openroad -no_init -exit flow/extract.tcl \
+        > $build/logs/extract_$tag.log 2>@1
+    foreach corner {ss ff} { read_spef -corner $corner $build/$tag.$corner.spef }
+}
+
+proc summary {tag} {
+    sta::find_timing
+    return [format "%-8s setup %.3f ns (TNS %.1f) at ss, hold %.3f ns at ff, %.3f ns at ss, %d slew and %d capacitance violations" \
+        $tag \
+        [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] max]] \
+        [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene ss] max]] \
+        [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ff] min]] \
+        [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] min]] \
+        [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+
+proc snapshot {} {
+    set cells {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+    set nets {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set pins {}
+        foreach iterm [$net getITerms] { lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }
+        dict set nets [$net getName] [lsort $pins]
+    }
+    return [list $cells $nets]
+}
+
+extract $build/$close_input.odb ${tag}_in
+set before [summary before]
+puts $before
+lassign [snapshot] cells_before nets_before
+set log {}
+proc note {line} {
+    global log
+    lappend log $line
+    puts $line
+}
+
+# Pins over their slew or capacitance limit, from the checker's own list
+proc electrical_violators {} {
+    tee -variable text -quiet {report_check_types -max_slew -max_capacitance -violators}
+    set pins {}
+    foreach line [split $text \n] {
+        if {[regexp {^\s*(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin]} { lappend pins $pin }
+    }
+    return [lsort -unique $pins]
+}
+
+# The next stronger cell of the same kind (buf_4 to buf_6, sdfxtp_1 to
+# sdfxtp_2), or "" at the strongest
+proc stronger {master} {
+    if {![regexp {^(sky130_fd_sc_hd__.+)_(\d+)$} $master -> base drive]} { return "" }
+    set best ""
+    foreach cell [get_lib_cells -quiet */${base}_*] {
+        set name [get_name $cell]
+        if {![regexp "^[string map {. \\.} $base]_(\\d+)\$" $name -> other]} continue
+        if {[get_property $cell dont_use]} continue
+        if {$other > $drive && ($best eq "" || $other < [lindex $best 0])} { set best [list $other $name] }
+    }
+    return [lindex $best 1]
+}
+
+# ELECTRICAL
+# The tool's repair first. Its estimates time only the nets it makes; the
+# others keep their extraction (see flow/repair.tcl). Nets between an SRAM
+# pin and its driver are held, so a pin still over its limit after it gets
+# its driver one size stronger, up to three times.
+set_calibrated_rc
+global_route -start_incremental
+est::set_parasitics_src placement
+repair_design -slew_margin $close_electrical_margin -cap_margin $close_electrical_margin
+set upsized {}
+for {set pass 1} {$pass <= 3} {incr pass} {
+    sta::find_timing
+    set drivers {}
+    foreach name [electrical_violators] {
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} continue
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq ""} continue
+        foreach other [get_pins -quiet -of_objects $net] {
+            if {[get_property $other direction] eq "output"} { dict set drivers [get_name [get_cells -of_objects $other]] 1 }
+        }
+    }
+    set changed 0
+    foreach name [dict keys $drivers] {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || [[$inst getMaster] getType] ne "CORE"} continue
+        set master [[$inst getMaster] getName]
+        set next [stronger $master]
+        if {$next eq ""} {
+            note "electrical: $name is $master, the strongest of its kind"
+            continue
+        }
+        replace_cell $name $next
+        note "electrical: $name $master to $next"
+        lappend upsized $name
+        incr changed
+    }
+    if {!$changed} break
+}
+# A pin still over its limit then gets a buffer of its own: an SRAM input
+# beside the pin, since its slew comes from the wire to it (run r23's
+# u_band.u_upright_0 addr1[5] and addr1[6] read 0.23 ns behind a buf_16
+# against their 0.15 ns), and any other net right after its driver, which
+# is then the strongest of its kind (run r23's _32409_, an o21ai_4 on
+# 180 fF with an antenna diode).
+sta::find_timing
+set buffered 0
+set done {}
+foreach name [electrical_violators] {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} { error "electrical: pin $name of the violation list is not found" }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq "" || [dict exists $done [get_name $net]]} continue
+    set cell [get_cells -of_objects $pin]
+    set dbnet [$block findNet [get_name $net]]
+    $dbnet setDoNotTouch 0
+    if {[get_property $cell ref_name] eq $sram_master && [get_property $pin direction] eq "input"} {
+        set iterm [[$block findInst [get_name $cell]] findITerm [get_property $pin lib_pin_name]]
+        set box [$iterm getBBox]
+        set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+        set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+        insert_buffer -load_pins [list $name] -buffer_cell $close_pin_buffer -location [list $x $y] \
+            -buffer_name close_pin_$buffered
+        note "electrical: $name gets a $close_pin_buffer beside it"
+    } else {
+        dict set done [get_name $net] 1
+        insert_buffer -net [get_name $net] -buffer_cell $close_net_buffer -buffer_name close_net_$buffered
+        note "electrical: net [get_name $net] gets a $close_net_buffer after its driver"
+    }
+    incr buffered
+}
+# SRAM DATA OUTPUTS
+# Each used SRAM data output is to drive one cell within reach of its pin
+# (DR28, held by the floorplan check). In run r23 u_band.u_tilted_2's
+# dout0[0] drove two cells, the first 33.3 um away. Such an output gets a
+# buffer beside the pin, which drives the old loads.
+set reach [expr {round(($macro_halo + $sram_output_reach) * [$block getDbUnitsPerMicron])}]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $sram_master} continue
+    foreach iterm [$inst getITerms] {
+        if {![regexp {^dout[01]\[} [[$iterm getMTerm] getName]]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        set loads {}
+        foreach other [$net getITerms] {
+            if {[$other isInputSignal]} { lappend loads $other }
+        }
+        if {![llength $loads]} continue
+        set pin [$iterm getBBox]
+        set load [[lindex $loads 0] getBBox]
+        set distance [expr {abs(([$pin xMin] + [$pin xMax]) / 2 - ([$load xMin] + [$load xMax]) / 2) +
+                            abs(([$pin yMin] + [$pin yMax]) / 2 - ([$load yMin] + [$load yMax]) / 2)}]
+        if {[llength $loads] == 1 && $distance <= $reach} continue
+        $net setDoNotTouch 0
+        set x [ord::dbu_to_microns [expr {([$pin xMin] + [$pin xMax]) / 2}]]
+        set y [ord::dbu_to_microns [expr {([$pin yMin] + [$pin yMax]) / 2}]]
+        insert_buffer -net [$net getName] -buffer_cell $close_output_buffer -location [list $x $y] \
+            -buffer_name close_dout_$buffered
+        note [format "SRAM output: %s/%s drove %d cells, the first %.1f um away; a %s beside the pin drives them" \
+            [$inst getName] [[$iterm getMTerm] getName] [llength $loads] [ord::dbu_to_microns $distance] $close_output_buffer]
+        incr buffered
+    }
+}
+
+set after_electrical [summary electrical]
+puts $after_electrical
+foreach name [electrical_violators] { note "electrical: $name still over its limit" }
+
+# CLOCK LEAVES
+# A leaf net with a sink over close_clock_slew at ss is cut in two across
+# its longer side. The second half gets a copy of the leaf buffer at its
+# centre, driven from the leaf buffer's own input, so that no sink gains a
+# level of the tree (as the tree stage's leaf split does).
+set leaf_copies 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    set sinks {}
+    set worst 0.0
+    set leaf 1
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } elseif {[$iterm isInputSignal]} {
+            # A skew pad (clkbuf_2 before one flop) moves with its half; a
+            # net that feeds any larger clock buffer is not a leaf
+            set master [[[$iterm getInst] getMaster] getName]
+            if {$master eq $clock_pad_cell} {
+                lappend sinks $iterm
+                continue
+            }
+            # A dummy load of the tree builder (clkload*, no output net)
+            # stays on the leaf buffer
+            if {[string match sky130_fd_sc_hd__clkbuf_* $master] &&
+                [[[$iterm getInst] findITerm X] getNet] eq "NULL"} continue
+            if {[string match sky130_fd_sc_hd__clkbuf_* $master]} { set leaf 0 }
+            if {![regexp {^sky130_fd_sc_hd__s?df} $master]} continue
+            lappend sinks $iterm
+            set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            set worst [expr {max($worst, [get_property $pin slew_max])}]
+        }
+    }
+    if {!$leaf || $driver eq "" || [llength $sinks] < 4 || $worst <= $close_clock_slew} continue
+    set buffer [$driver getInst]
+    if {![string match sky130_fd_sc_hd__clkbuf_* [[$buffer getMaster] getName]]} continue
+    set input [[$buffer findITerm A] getNet]
+    set keyed {}
+    set xs {}
+    set ys {}
+    foreach iterm $sinks {
+        lassign [$iterm getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    foreach iterm $sinks { lappend keyed [list [lindex [$iterm getAvgXY] $axis] $iterm] }
+    set sorted {}
+    foreach pair [lsort -integer -index 0 $keyed] { lappend sorted [lindex $pair 1] }
+    set part [lrange $sorted [expr {[llength $sorted] / 2}] end]
+    set name close_leaf_$leaf_copies
+    set copy [odb::dbInst_create $block [$buffer getMaster] $name]
+    set part_net [odb::dbNet_create $block ${name}_net]
+    $part_net setSigType CLOCK
+    [$copy findITerm A] connect $input
+    [$copy findITerm X] connect $part_net
+    set sx 0
+    set sy 0
+    foreach iterm $part {
+        $iterm disconnect
+        $iterm connect $part_net
+        lassign [$iterm getAvgXY] found x y
+        incr sx $x
+        incr sy $y
+    }
+    $copy setLocation [expr {$sx / [llength $part]}] [expr {$sy / [llength $part]}]
+    $copy setPlacementStatus PLACED
+    note [format "clock leaf: %s (%d sinks, %.3f ns at ss) cut, %d sinks to %s" \
+        [$net getName] [llength $sinks] $worst [llength $part] $name]
+    incr leaf_copies
+}
+connect_supplies
+
+# CLOCK SKEW
+# The own skew check takes every flop and SRAM clock pin of a clock, at ss.
+# In run r23 they spread from 8.867 to 9.696 ns: the latest were SRAM
+# port-1 clock pins and the port-1 capture flops behind their skew pads,
+# the earliest the integral's gated history branches, 0.135 ns under the
+# 0.7 ns limit. Branches whose earliest sink lies more than close_skew_window
+# before the clock's latest sink get skew pads at their input, top down,
+# as many as fit under the latest sink, as the tree stage pads them (see
+# flow/cts.tcl); a branch that has no room is worked on below.
+proc sink_arrivals {} {
+    sta::find_timing
+    set arrivals {}
+    foreach pin [sta::all_registers -clock_pins] {
+        set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+        while {[$paths has_next]} {
+            set path [$paths next]
+            if {[regexp {^\d+ ss \^max \S+ \^ \(clock prop\)} [$path tag]]} {
+                dict set arrivals [sta::sta_to_db_pin $pin] [sta::time_sta_ui [$path arrival]]
+                break
+            }
+        }
+        $paths finish
+    }
+    return $arrivals
+}
+
+proc span_below {iterm} {
+    global arrivals span branches
+    if {[dict exists $arrivals $iterm]} {
+        set time [dict get $arrivals $iterm]
+        dict set span $iterm [list $time $time]
+        dict set branches $iterm {}
+        return [list $time $time]
+    }
+    # The walk goes on through clock buffers and gates only
+    set output ""
+    if {[regexp {__(clkbuf|clkinv|sdlclkp|dlclkp)_} [[[$iterm getInst] getMaster] getName]]} {
+        foreach other [[$iterm getInst] getITerms] {
+            if {[$other isOutputSignal] && [$other getNet] ne "NULL"} { set output $other }
+        }
+    }
+    set early 1e9
+    set late -1e9
+    set below {}
+    if {$output ne ""} {
+        foreach load [[$output getNet] getITerms] {
+            if {![$load isInputSignal]} continue
+            lassign [span_below $load] load_early load_late
+            if {$load_late < -1e8} continue
+            lappend below $load
+            set early [expr {min($early, $load_early)}]
+            set late [expr {max($late, $load_late)}]
+        }
+    }
+    dict set span $iterm [list $early $late]
+    dict set branches $iterm $below
+    return [list $early $late]
+}
+
+proc plan_lift {iterm floor ceiling padded} {
+    global span branches pads close_pad_delay
+    lassign [dict get $span $iterm] early late
+    if {$early + $padded >= $floor} return
+    set need [expr {int(ceil(($floor - $early - $padded) / $close_pad_delay))}]
+    set room [expr {int(floor(($ceiling - $late - $padded) / $close_pad_delay))}]
+    set count [expr {min($need, $room)}]
+    if {$count > 0} {
+        lappend pads $iterm $count
+        set padded [expr {$padded + $count * $close_pad_delay}]
+    }
+    foreach load [dict get $branches $iterm] { plan_lift $load $floor $ceiling $padded }
+}
+
+set skew_pads 0
+for {set round 1} {$round <= $close_skew_rounds} {incr round} {
+    set arrivals [sink_arrivals]
+    set span {}
+    set branches {}
+    set pads {}
+    foreach port {clk reg_clk} {
+        set roots {}
+        set latest -1e9
+        set earliest 1e9
+        foreach load [[[$block findBTerm $port] getNet] getITerms] {
+            if {![$load isInputSignal]} continue
+            lassign [span_below $load] early late
+            if {$late < -1e8} continue
+            lappend roots $load
+            set latest [expr {max($latest, $late)}]
+            set earliest [expr {min($earliest, $early)}]
+        }
+        note [format "clock skew: %s round %d, sinks from %.3f to %.3f ns at ss" $port $round $earliest $latest]
+        set floor [expr {$latest - $close_skew_window}]
+        set ceiling [expr {$latest - $close_skew_guard}]
+        foreach root $roots { plan_lift $root $floor $ceiling 0.0 }
+    }
+    set added 0
+    foreach {iterm count} $pads {
+        set pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        set box [$iterm getBBox]
+        set location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
+        for {set i 0} {$i < $count} {incr i} {
+            insert_buffer -load_pins [list $pin] -buffer_cell $clock_pad_cell -location $location \
+                -buffer_name close_pad_${round}_$added
+            [$iterm getNet] setSigType CLOCK
+            incr added
+        }
+    }
+    note "clock skew: round $round, $added pads on [expr {[llength $pads] / 2}] branches"
+    incr skew_pads $added
+    if {!$added} break
+}
+set arrivals [sink_arrivals]
+foreach port {clk reg_clk} {
+    set span {}
+    set branches {}
+    set earliest 1e9
+    set latest -1e9
+    foreach load [[[$block findBTerm $port] getNet] getITerms] {
+        if {![$load isInputSignal]} continue
+        lassign [span_below $load] early late
+        if {$late < -1e8} continue
+        set latest [expr {max($latest, $late)}]
+        set earliest [expr {min($earliest, $early)}]
+    }
+    note [format "clock skew: %s after the pads, sinks from %.3f to %.3f ns at ss" $port $earliest $latest]
+}
+connect_supplies
+
+# SETUP
+# On each path short of close_setup_target, a hold buffer is put back to
+# the cell of least delay that leaves every path through it close_hold_margin
+# of hold slack, at ff and at ss. The hold buffers of run r23's repair
+# round were timed on estimated wires and took 1.2 to 1.3 ns at ss once
+# routed, with 0.3 ns of hold slack to spare at ff.
+proc hold_slack {inst} {
+    set worst 1e9
+    set found 0
+    foreach pin [get_pins -quiet -of_objects [get_cells $inst] -filter "direction == output"] {
+        foreach path [find_timing_paths -through $pin -path_delay min -scenes {ss ff}] {
+            set worst [expr {min($worst, [get_property $path slack])}]
+            incr found
+        }
+    }
+    # No path through the cell is no proof of hold: the swap is refused
+    if {!$found} { return -1e9 }
+    return $worst
+}
+
+set swapped 0
+proc setup_round {} {
+    global block close_setup_target close_delay_cells close_hold_margin swapped
+    for {set pass 1} {$pass <= 3} {incr pass} {
+        sta::find_timing
+        # The paths are read out in full before any change, since a change
+        # leaves the tool's path objects stale
+        set work {}
+        foreach path [find_timing_paths -path_delay max -scenes ss -group_path_count 500 -endpoint_path_count 1 \
+            -unique_paths_to_endpoint -slack_max $close_setup_target] {
+            set endpoint [get_full_name [get_property $path endpoint]]
+            foreach point [get_property $path points] {
+                set pin [get_property $point pin]
+                if {[get_property $pin direction] ne "output"} continue
+                set inst [get_cells -quiet -of_objects $pin]
+                if {$inst eq "" || [get_property $inst ref_name] ni $close_delay_cells} continue
+                set name [get_name $inst]
+                if {![dict exists $work $name]} { dict set work $name $endpoint }
+            }
+        }
+        set changed 0
+        dict for {name endpoint} $work {
+            set master [[[$block findInst $name] getMaster] getName]
+            set index [lsearch $close_delay_cells $master]
+            foreach candidate [lrange $close_delay_cells 0 [expr {$index - 1}]] {
+                replace_cell $name $candidate
+                sta::find_timing
+                if {[hold_slack $name] >= $close_hold_margin} {
+                    note "setup: $name $master to $candidate on the path to $endpoint"
+                    incr swapped
+                    incr changed
+                    break
+                }
+                replace_cell $name $master
+            }
+        }
+        if {!$changed} break
+    }
+    # What is left goes to the tool's repair, with the hold buffers held as
+    # they are
+    set delay_insts {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] in $close_delay_cells && [string match hold* [$inst getName]]} {
+            $inst setDoNotTouch 1
+            lappend delay_insts $inst
+        }
+    }
+    repair_timing -setup -setup_margin $close_setup_target -skip_buffer_removal
+    foreach inst $delay_insts { $inst setDoNotTouch 0 }
+}
+# Setup first, then hold to its margin, whose new buffers can take setup
+# again, so setup gets a second round
+setup_round
+repair_timing -hold -hold_margin $close_hold_margin -skip_buffer_removal
+setup_round
+set after_timing [summary timing]
+puts $after_timing
+
+# LEGALIZATION
+# Only new and resized cells move
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    if {[dict exists $cells_before $name] &&
+        [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+connect_supplies
+
+# NETS TO REROUTE
+# As in the repair round: wires come off the nets whose set of pins
+# changed; the nets of a moved or resized cell keep theirs for the router
+# to mend.
+lassign [snapshot] cells_after nets_after
+set added 0
+set resized 0
+set moved 0
+dict for {name state} $cells_after {
+    if {![dict exists $cells_before $name]} { incr added; continue }
+    set old [dict get $cells_before $name]
+    if {[lindex $old 0] ne [lindex $state 0]} { incr resized }
+    if {[lrange $old 1 end] ne [lrange $state 1 end]} { incr moved }
+}
+set rewired 0
+dict for {name pins} $nets_after {
+    if {[dict exists $nets_before $name] && [dict get $nets_before $name] eq $pins} continue
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    incr rewired
+}
+puts "$tag: $added cells added, $resized resized, $moved moved, $rewired nets rewired"
+global_route -end_incremental -congestion_report_file $reports/$tag.congestion.rpt
+
+# DETAILED ROUTE AND ANTENNAS
+set_thread_count $route_threads
+detailed_route -output_drc $reports/$tag.drc.rpt -droute_end_iter $close_route_iterations -verbose 1
+foreach net [$block getNets] {
+    if {[$net isDoNotTouch]} { $net setDoNotTouch 0 }
+}
+set rounds 0
+set antenna_error ""
+while {[check_antennas] && $rounds < $antenna_route_rounds} {
+    if {[catch {repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_ratio_margin} message]} {
+        set antenna_error $message
+        puts "closing round: antenna repair stopped: $message"
+        break
+    }
+    connect_supplies
+    detailed_route -output_drc $reports/$tag.drc.rpt -droute_end_iter $close_route_iterations -verbose 1
+    incr rounds
+}
+set antenna_nets [check_antennas -report_file $reports/$tag.antennas.rpt]
+set violations [detailed_route_num_drvs]
+
+# RESULT
+write_db $build/$tag.odb
+extract $build/$tag.odb ${tag}_out
+set after [summary after]
+report_checks -path_delay max -scenes ss -group_path_count 5 -format full_clock_expanded \
+    -fields {slew capacitance fanout} -digits 3 > $reports/$tag.setup_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/$tag.electrical.rpt
+set report [open $reports/$tag.summary.rpt w]
+foreach line [list $before $after_electrical $after_timing $after] { puts $report $line }
+puts $report "cells added      $added"
+puts $report "cells resized    $resized"
+puts $report "cells moved      $moved"
+puts $report "nets rewired     $rewired"
+puts $report "drivers upsized  [llength [lsort -unique $upsized]]"
+puts $report "leaf copies      $leaf_copies"
+puts $report "skew pads        $skew_pads"
+puts $report "buffers for slew $buffered"
+puts $report "hold buffers put back $swapped"
+puts $report "antenna rounds   $rounds"
+puts $report "antenna nets     $antenna_nets"
+if {$antenna_error ne ""} { puts $report "antenna repair stopped: $antenna_error" }
+puts $report "router violations $violations"
+puts $report "minutes          [expr {([clock seconds] - $started) / 60}]"
+foreach line $log { puts $report $line }
+close $report
+puts [read [open $reports/$tag.summary.rpt]]

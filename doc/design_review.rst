@@ -570,6 +570,11 @@ Runs r20 and r21 and a read of r18's final database found the faults below.
        repair ended at -2.205 ns on these reset paths. The early sign-off
        run passes the sdc, constrained and exceptions groups with the
        shift change and notes both ports as timed by set_max_delay alone.
+       The signed-off line (run r23c) keeps the shift change and the
+       older func SDC, whose bound also holds the mean clock arrival and
+       is the stricter of the two; its reset recovery at ss passes by
+       2.33 ns. The func change went out of the flow with the per-layer
+       estimates (DR37) and is to come back with them.
      - slack group of the sign-off in shift
    * - DR37
      - Detailed routing takes 0.7 to 1.1 ns of setup (r18 0.68, r21 0.88,
@@ -587,7 +592,10 @@ Runs r20 and r21 and a read of r18's final database found the faults below.
        r23's extraction). Runs r24 and r25 take it: in r25 detailed
        routing takes 0.49 ns of setup (-0.019 to -0.504 ns, TNS -8.0
        against r23's -137.9), and over the worst endpoints the data delay
-       grows by 0.12 ns on average, against 0.61 ns in r23.
+       grows by 0.12 ns on average, against 0.61 ns in r23. The
+       signed-off line (r23c) does not take them, because its tree is
+       r23's (DR38); the script stays, and the flow of commit a0ac118
+       holds the calibrated settings.
      - runs r18, r21, r23 (runs/r23_route.rst)
    * - DR38
      - With the calibrated estimates every clock sink arrives 3.5 ns
@@ -612,6 +620,33 @@ Runs r20 and r21 and a read of r18's final database found the faults below.
        latency moves every port budget's reference and the hold
        repair's load.
      - tree stage of run r24 (runs/r24_route.rst)
+   * - DR39
+     - The repair round leaves a few failures in every class, because
+       its antenna rounds hang diodes on nets after its electrical repair
+       and its hold buffers are timed on estimated wires before its own
+       reroute. r23's recorded sign-off run failed on 5 setup endpoints
+       (-0.276 ns, each behind two or three dlygate4sd3_1 of 1.2 ns at ss
+       with 0.36 ns of hold slack at ff), 22 slew and 3 capacitance pins
+       (16 of them diodes on one net), and one clock leaf net over 150 ps
+       at tt. Our own skew (0.829 ns), DR8 and DR28 failed on the same
+       database.
+     - major
+     - Two closing rounds after the repair round (``flow/close.tcl``,
+       commit b4f1bdb), each on its input's own extraction: electrical
+       repair with a buffer of its own for a pin that no resize mends,
+       a buffer beside each SRAM data output that drives far or several
+       cells, a cut of each leaf net over 0.22 ns of clock slew at ss,
+       skew pads on the early branches, hold buffers put back to a
+       shorter delay cell where hold keeps 0.03 ns, setup and hold
+       repair, and a reroute with antenna rounds. Run r23c (r23's
+       repaired database) ends with SIGNOFF PASS and every own check
+       passing. The pads move the reference of the functional port
+       budgets and of the reset bound with the branch they sit on, and
+       the first round's pads routed 0.08 ns slower than estimated, which
+       the second round mended; the flow's own reading then times the
+       reset bypass at -0.62 ns (test controls free), which no sign-off
+       mode times.
+     - run r23c (runs/r23c_close.rst)
 
 Results so far
 --------------
@@ -654,3 +689,11 @@ Results so far
   against 766 and 6,588 in r08. Run r15 ends routing with 3,219 diodes on
   1,179 nets, 1,426 of them on nets of repair_design's wire repeaters
   (runs/r15_signoff.rst); DR21 stays open.
+- Run r23c (runs/r23c_close.rst) is the first database with SIGNOFF PASS
+  (commit b4f1bdb on r23's build folder, not yet rebuilt from a clean
+  checkout). On it the review checks find the worst SRAM address and mask
+  transition at 0.075 ns (``u_classifiers.u_low.u_macro/addr0[5]``, DR8)
+  and the floorplan check finds every SRAM data output on one cell within
+  reach (DR28), and our skew check reads 0.586 ns at ss. DR18 closes with
+  it. DR19 stays open, since setup was met only after the repair and
+  closing rounds, not on the routed database.

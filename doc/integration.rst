@@ -3,11 +3,11 @@ Face detection engine: integration
 
 ``fde`` is delivered to the SoC as a hard block of 5,472 x 1,376 um in
 sky130hd, flat, with its ten sky130_sram_2kbyte_1rw1r_32x512_8 macros
-inside (5,440 x 1,360 um up to run r08). The figures marked r08 below come
-from r08's database; those marked r18 come from run r18's final database
-and its ECO trial (runs/r18_eco.rst), from which the hand-off views were
-last written. Neither revision is signed off yet. It sits between the scaler to the north and the CPU subsystem to
-the south. Its ports, streams and registers are given in the interface
+inside (5,440 x 1,360 um up to run r08). The figures marked r23c below come
+from run r23c's final database and its recorded sign-off run
+(runs/r23c_close.rst), the base revision's first SIGNOFF PASS; those
+marked r08 or r18 come from earlier databases. It sits between the
+scaler to the north and the CPU subsystem to the south. Its ports, streams and registers are given in the interface
 specification, and its function in the specification.
 
 Placement and pins
@@ -111,18 +111,20 @@ of the period. For an input it runs from the launching edge to the pin, and
 for an output from the pin to the capturing edge. The ``-min`` delay is 0
 throughout. Every input is taken as driven by a
 sky130_fd_sc_hd__buf_4 and every output as loaded by 20 fF. The mean
-arrivals that the budgets counted from on run r18 (the hand-off SDC's
+arrivals that the budgets count from on run r23c (the hand-off SDC's
 first comment lines):
 
 ========  =========  =========  =========  ==================================
 clock     ss         tt         ff         reference register
 ========  =========  =========  =========  ==================================
-clk       8.354 ns   4.586 ns   2.992 ns   u_integral.upright_low_history[502]
-reg_clk   1.032 ns   0.588 ns   0.399 ns   u_regs.u_core_reset_sync.stage_1
+clk       9.045 ns   5.023 ns   3.316 ns   u_integral.older_low_history[563]
+reg_clk   1.153 ns   0.660 ns   0.440 ns   u_regs.held_wdata[26]
 ========  =========  =========  =========  ==================================
 
-On r08 they were 5.222, 2.925 and 1.913 ns for clk; r18's tree is about
-3 ns later at ss (design review DR23).
+On r08 they were 5.222, 2.925 and 1.913 ns for clk, and on r18 8.354,
+4.586 and 2.992 ns; the tree has grown later since (design review DR23).
+The sign-off run finds every port register of clk within 0.221 ns of the
+mean at ss (limit 0.5 ns).
 
 The reference register is chosen again for every database, and the hand-off
 SDC names it in its first comment lines.
@@ -175,11 +177,11 @@ the supply rows of the pin order (50 VPWR and 50 VGND straps on the
 =========================  ==============================  =====
 figure                     value                           run
 =========================  ==============================  =====
-power at tt, workload run  165.1 mW, an estimate           r18
+power at tt, workload run  168.7 mW, an estimate           r23c
+SRAMs in the power         106.3 mW, an estimate           r23c
+clock network in it        31.5 mW                         r23c
+static IR drop             1.07% (19.2 mV)                 r23c
 power, automotive ECO      165.4 mW, an estimate           r18
-static IR drop             1.04% (18.8 mV)                 r18
-SRAMs in the power         106.4 mW                        r08
-clock network in it        18.0 mW                         r08
 static IR drop             1.16% on VPWR and on VGND       r08
 worst drop                 20.9 mV, beside the high        r08
                            classifier SRAM

@@ -324,6 +324,16 @@ of r05.
      - 0
      - 0
      - \-
+   * - r23c
+     - b4f1bdb
+     - two closing rounds on r23's repaired database; GDS; whole sign-off, recorded: SIGNOFF PASS
+     - 56,639
+     - +0.054
+     - 0
+     - +0.006
+     - 0
+     - 0
+     - 751,022
 
 Run r05 is the first that the committed flow takes to a GDS, and the first
 whole sign-off run. Its cell count and area leave out taps, fill and the
@@ -458,4 +468,9 @@ its tree, whose figures the row gives; r25 adds the functional SDC's reset
 start points (DR36) and was routed: detailed routing took 0.49 ns of setup
 there, against r23's 1.10 ns (its figures are the repair stage's
 extraction with no round run, runs/r24_route.rst).
+r23c is r23's build folder taken through the two closing rounds of commit
+b4f1bdb, which the same make found up to date to the repair round. Its
+figures are its recorded whole sign-off run's, SIGNOFF PASS with 28
+groups, and the flow at that commit is what the main line builds
+(runs/r23c_close.rst). r24 and r25's per-layer estimates are not in it.
 

@@ -196,21 +196,19 @@ global_route -end_incremental -congestion_report_file $reports/fde_eco.congestio
 detailed_route -output_drc $reports/fde_eco.drc.rpt -verbose 1
 
 # ANTENNAS
-# The diodes go beside the gates that check_antennas reports, so the fill
-# there is taken out first. As in the base's repair round, a stop of the
-# antenna repair ends the loop and stands in the summary.
+# All fill comes out before the first antenna repair and goes back with
+# the rest below. Taking it out only beside the reported gates left too
+# little room on r23c's base: one gate took eleven diodes on one spot and
+# their legalization failed (DPL-0036). As in the base's repair round, a
+# stop of the antenna repair ends the loop and stands in the summary.
 set rounds 0
 set antenna_error ""
 while {[check_antennas -report_file $reports/fde_eco.antennas.rpt] && $rounds < $antenna_route_rounds} {
-    set file [open $reports/fde_eco.antennas.rpt]
-    set text [read $file]
-    close $file
-    set gates {}
-    foreach {line name} [regexp -all -line -inline {^\s*Pin:\s+(\S+)/\S+} $text] {
-        set inst [$block findInst [string map {\\ ""} $name]]
-        if {$inst ne "NULL"} { dict set gates [$inst getName] $inst }
+    if {!$rounds} {
+        set count [llength [$block getInsts]]
+        remove_fillers
+        incr fill_removed [expr {$count - [llength [$block getInsts]]}]
     }
-    incr fill_removed [take_out_fill [dict values $gates]]
     if {[catch {repair_antennas $antenna_diode -iterations $eco_antenna_iterations -ratio_margin $antenna_ratio_margin} message]} {
         set antenna_error $message
         break

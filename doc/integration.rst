@@ -203,10 +203,12 @@ Two revisions are handed off.
   written from those SDCs.
 
 Both revisions have the cell name ``fde``, so an SoC takes the views of one
-of them. The automotive revision was tried on r18's final database
-(runs/r18_eco.rst): 1.72% of the cells changed, hold met at every corner
-with 0.06 ns, and the base's setup miss and 90 transitions over 1.0 ns
-left open.
+of them. The automotive revision made from r23c (runs/r23c_eco.rst)
+changes 1.18% of the cells and meets setup and hold at every corner with
+0.06 ns of hold uncertainty, but 46 pins stay over its 1.0 ns transition
+limit at ss, so it is not signed off. Its views and the base's were
+written from r23c by ``make handoff``, and ``make check-views`` passes its
+16 checks on each.
 
 Views
 -----

@@ -334,6 +334,16 @@ of r05.
      - 0
      - 0
      - 751,022
+   * - r23c-eco
+     - 6af8057
+     - automotive ECO on r23c; GDS; whole sign-off, recorded: SIGNOFF OPEN (electrical)
+     - 57,075
+     - +0.089
+     - 0
+     - +0.017
+     - 0
+     - 0
+     - 757,852
 
 Run r05 is the first that the committed flow takes to a GDS, and the first
 whole sign-off run. Its cell count and area leave out taps, fill and the
@@ -473,4 +483,7 @@ b4f1bdb, which the same make found up to date to the repair round. Its
 figures are its recorded whole sign-off run's, SIGNOFF PASS with 28
 groups, and the flow at that commit is what the main line builds
 (runs/r23c_close.rst). r24 and r25's per-layer estimates are not in it.
+r23c-eco is the automotive ECO stage of commit 6af8057 on r23c; its hold
+is under the ECO's 0.06 ns uncertainty and its figures are its recorded
+sign-off run's (runs/r23c_eco.rst).
 

@@ -69,7 +69,7 @@ place-report: place
 BACK = flow/settings_back.tcl $(COMMON)
 
 cts: place
-	@$(STAGE) cts $(BUILD)/cts.odb "flow/cts.tcl flow/clock_gate_split.tcl flow/calibrated_rc.tcl $(BACK) $(SDC) $(BUILD)/place.stamp" \
+	@$(STAGE) cts $(BUILD)/cts.odb "flow/cts.tcl flow/clock_gate_split.tcl flow/rounds.tcl flow/calibrated_rc.tcl $(BACK) $(SDC) $(BUILD)/place.stamp" \
 	    $(OPENROAD) flow/cts.tcl
 
 # Global routing runs under the GUI, which alone fills the congestion map;
@@ -91,17 +91,17 @@ route: route-global
 # REPAIR_ROUNDS=0 passes the routed database on unchanged
 REPAIR_ROUNDS ?= 1
 repair: route
-	@$(STAGE) repair $(BUILD)/repair.odb "flow/repair.tcl flow/extract.tcl flow/calibrated_rc.tcl $(BACK) $(SDC) $(BUILD)/route.stamp" \
+	@$(STAGE) repair $(BUILD)/repair.odb "flow/repair.tcl flow/rounds.tcl flow/extract.tcl flow/calibrated_rc.tcl $(BACK) $(SDC) $(BUILD)/route.stamp" \
 	    env REPAIR_ROUNDS=$(REPAIR_ROUNDS) $(OPENROAD) flow/repair.tcl
 
 # The closing round mends what the repair round left, see flow/close.tcl
 close: repair
-	@$(STAGE) close $(BUILD)/close.odb "flow/close.tcl flow/settings_close.tcl flow/extract.tcl flow/calibrated_rc.tcl $(BACK) $(SDC) $(BUILD)/repair.stamp" \
+	@$(STAGE) close $(BUILD)/close.odb "flow/close.tcl flow/settings_close.tcl flow/rounds.tcl flow/extract.tcl flow/calibrated_rc.tcl $(BACK) $(SDC) $(BUILD)/repair.stamp" \
 	    $(OPENROAD) flow/close.tcl
 
 # A second round on the first one's routing and extraction
 close2: close
-	@$(STAGE) close2 $(BUILD)/close2.odb "flow/close.tcl flow/settings_close.tcl flow/extract.tcl flow/calibrated_rc.tcl $(BACK) $(SDC) $(BUILD)/close.stamp" \
+	@$(STAGE) close2 $(BUILD)/close2.odb "flow/close.tcl flow/settings_close.tcl flow/rounds.tcl flow/extract.tcl flow/calibrated_rc.tcl $(BACK) $(SDC) $(BUILD)/close.stamp" \
 	    env CLOSE_ROUND=2 $(OPENROAD) flow/close.tcl
 
 finish: close2
@@ -119,7 +119,7 @@ gds: finish
 
 ECO := $(BUILD)/eco
 ECO_PARASITICS ?= build/signoff/fde/parasitics
-ECO_INPUTS = flow/eco.tcl flow/settings_eco.tcl flow/calibrated_rc.tcl $(BACK) \
+ECO_INPUTS = flow/eco.tcl flow/settings_eco.tcl flow/rounds.tcl flow/calibrated_rc.tcl $(BACK) \
     constraints/fde_eco_func.sdc $(SDC) $(BUILD)/final.odb \
     $(BUILD)/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib \
     $(ECO_PARASITICS)/ss_100C_1v60.spef $(ECO_PARASITICS)/ff_n40C_1v95.spef
@@ -279,10 +279,12 @@ review-checks-bad:
 	$(call expect_bound_failure,review_checks_bad,STAGE=final REVIEW_MIN_SLACK=20,scripts/review_checks.tcl,^FAIL U0: slack)
 
 # The automotive revision follows the base, since it starts from the
-# base's final database and the parasitics of its sign-off run
+# base's final database and the parasitics of its sign-off run.
+# SIGNOFF_FLAGS passes --record or --release to both sign-off runs.
+SIGNOFF_FLAGS ?=
 signoff: gds
 	@failed=0; \
-	signoff run signoff/fde.toml -j $(SIGNOFF_JOBS) || failed=1; \
+	signoff run signoff/fde.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed=1; \
 	$(MAKE) own-checks-final || failed=1; \
 	$(MAKE) signoff-eco || failed=1; \
 	exit $$failed
@@ -290,7 +292,7 @@ signoff: gds
 .PHONY: signoff-eco
 signoff-eco: eco
 	@failed=0; \
-	signoff run signoff/fde_eco.toml -j $(SIGNOFF_JOBS) || failed=1; \
+	signoff run signoff/fde_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed=1; \
 	$(MAKE) eco-share eco-share-bad || failed=1; \
 	exit $$failed
 

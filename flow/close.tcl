@@ -2,6 +2,7 @@ source flow/common.tcl
 source flow/settings_back.tcl
 source flow/settings_close.tcl
 source flow/calibrated_rc.tcl
+source flow/rounds.tcl
 
 # BUILD FOLDER
 set build [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/flow"}]
@@ -39,147 +40,22 @@ set_placement_padding -global -left $place_pad -right $place_pad
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set block [ord::get_db_block]
 
-# EXTRACTION
-# In a session of its own, see flow/extract.tcl
-proc extract {database tag} {
-    global build
-    exec env EXTRACT_DB=$database EXTRACT_OUT=$build/$tag openroad -no_init -exit flow/extract.tcl \
-        > $build/logs/extract_$tag.log 2>@1
-    foreach corner {ss ff} { read_spef -corner $corner $build/$tag.$corner.spef }
-}
-
-proc summary {tag} {
-    sta::find_timing
-    return [format "%-8s setup %.3f ns (TNS %.1f) at ss, hold %.3f ns at ff, %.3f ns at ss, %d slew and %d capacitance violations" \
-        $tag \
-        [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] max]] \
-        [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene ss] max]] \
-        [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ff] min]] \
-        [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] min]] \
-        [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
-}
-
-proc snapshot {} {
-    set cells {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-    }
-    set nets {}
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net getSigType] in {POWER GROUND}} continue
-        set pins {}
-        foreach iterm [$net getITerms] { lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }
-        dict set nets [$net getName] [lsort $pins]
-    }
-    return [list $cells $nets]
-}
-
 extract $build/$close_input.odb ${tag}_in
 set before [summary before]
 puts $before
 lassign [snapshot] cells_before nets_before
 set log {}
-proc note {line} {
-    global log
-    lappend log $line
-    puts $line
-}
-
-# Pins over their slew or capacitance limit, from the checker's own list
-proc electrical_violators {} {
-    tee -variable text -quiet {report_check_types -max_slew -max_capacitance -violators}
-    set pins {}
-    foreach line [split $text \n] {
-        if {[regexp {^\s*(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin]} { lappend pins $pin }
-    }
-    return [lsort -unique $pins]
-}
-
-# The next stronger cell of the same kind (buf_4 to buf_6, sdfxtp_1 to
-# sdfxtp_2), or "" at the strongest
-proc stronger {master} {
-    if {![regexp {^(sky130_fd_sc_hd__.+)_(\d+)$} $master -> base drive]} { return "" }
-    set best ""
-    foreach cell [get_lib_cells -quiet */${base}_*] {
-        set name [get_name $cell]
-        if {![regexp "^[string map {. \\.} $base]_(\\d+)\$" $name -> other]} continue
-        if {[get_property $cell dont_use]} continue
-        if {$other > $drive && ($best eq "" || $other < [lindex $best 0])} { set best [list $other $name] }
-    }
-    return [lindex $best 1]
-}
 
 # ELECTRICAL
 # The tool's repair first. Its estimates time only the nets it makes; the
 # others keep their extraction (see flow/repair.tcl). Nets between an SRAM
 # pin and its driver are held, so a pin still over its limit after it gets
 # its driver one size stronger, up to three times.
-set_calibrated_rc
-global_route -start_incremental
-est::set_parasitics_src placement
+start_incremental_repair
 repair_design -slew_margin $close_electrical_margin -cap_margin $close_electrical_margin
-set upsized {}
-for {set pass 1} {$pass <= 3} {incr pass} {
-    sta::find_timing
-    set drivers {}
-    foreach name [electrical_violators] {
-        set pin [get_pins -quiet $name]
-        if {$pin eq ""} continue
-        set net [get_nets -quiet -of_objects $pin]
-        if {$net eq ""} continue
-        foreach other [get_pins -quiet -of_objects $net] {
-            if {[get_property $other direction] eq "output"} { dict set drivers [get_name [get_cells -of_objects $other]] 1 }
-        }
-    }
-    set changed 0
-    foreach name [dict keys $drivers] {
-        set inst [$block findInst $name]
-        if {$inst eq "NULL" || [[$inst getMaster] getType] ne "CORE"} continue
-        set master [[$inst getMaster] getName]
-        set next [stronger $master]
-        if {$next eq ""} {
-            note "electrical: $name is $master, the strongest of its kind"
-            continue
-        }
-        replace_cell $name $next
-        note "electrical: $name $master to $next"
-        lappend upsized $name
-        incr changed
-    }
-    if {!$changed} break
-}
-# A pin still over its limit then gets a buffer of its own: an SRAM input
-# beside the pin, since its slew comes from the wire to it (run r23's
-# u_band.u_upright_0 addr1[5] and addr1[6] read 0.23 ns behind a buf_16
-# against their 0.15 ns), and any other net right after its driver, which
-# is then the strongest of its kind (run r23's _32409_, an o21ai_4 on
-# 180 fF with an antenna diode).
-sta::find_timing
-set buffered 0
-set done {}
-foreach name [electrical_violators] {
-    set pin [get_pins -quiet $name]
-    if {$pin eq ""} { error "electrical: pin $name of the violation list is not found" }
-    set net [get_nets -quiet -of_objects $pin]
-    if {$net eq "" || [dict exists $done [get_name $net]]} continue
-    set cell [get_cells -of_objects $pin]
-    set dbnet [$block findNet [get_name $net]]
-    $dbnet setDoNotTouch 0
-    if {[get_property $cell ref_name] eq $sram_master && [get_property $pin direction] eq "input"} {
-        set iterm [[$block findInst [get_name $cell]] findITerm [get_property $pin lib_pin_name]]
-        set box [$iterm getBBox]
-        set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
-        set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-        insert_buffer -load_pins [list $name] -buffer_cell $close_pin_buffer -location [list $x $y] \
-            -buffer_name close_pin_$buffered
-        note "electrical: $name gets a $close_pin_buffer beside it"
-    } else {
-        dict set done [get_name $net] 1
-        insert_buffer -net [get_name $net] -buffer_cell $close_net_buffer -buffer_name close_net_$buffered
-        note "electrical: net [get_name $net] gets a $close_net_buffer after its driver"
-    }
-    incr buffered
-}
+# What the repair leaves, see mend_electrical in flow/rounds.tcl
+lassign [mend_electrical close $close_pin_buffer $close_net_buffer] upsized buffered
+
 # SRAM DATA OUTPUTS
 # Each used SRAM data output is to drive one cell within reach of its pin
 # (DR28, held by the floorplan check). In run r23 u_band.u_tilted_2's
@@ -190,18 +66,12 @@ foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $sram_master} continue
     foreach iterm [$inst getITerms] {
         if {![regexp {^dout[01]\[} [[$iterm getMTerm] getName]]} continue
-        set net [$iterm getNet]
-        if {$net eq "NULL"} continue
-        set loads {}
-        foreach other [$net getITerms] {
-            if {[$other isInputSignal]} { lappend loads $other }
-        }
-        if {![llength $loads]} continue
-        set pin [$iterm getBBox]
-        set load [[lindex $loads 0] getBBox]
-        set distance [expr {abs(([$pin xMin] + [$pin xMax]) / 2 - ([$load xMin] + [$load xMax]) / 2) +
-                            abs(([$pin yMin] + [$pin yMax]) / 2 - ([$load yMin] + [$load yMax]) / 2)}]
+        set found [sram_output_loads $iterm]
+        if {![llength $found]} continue
+        lassign $found loads distance
         if {[llength $loads] == 1 && $distance <= $reach} continue
+        set net [$iterm getNet]
+        set pin [$iterm getBBox]
         $net setDoNotTouch 0
         set x [ord::dbu_to_microns [expr {([$pin xMin] + [$pin xMax]) / 2}]]
         set y [ord::dbu_to_microns [expr {([$pin yMin] + [$pin yMax]) / 2}]]
@@ -269,16 +139,10 @@ foreach net [$block getNets] {
     foreach pair [lsort -integer -index 0 $keyed] { lappend sorted [lindex $pair 1] }
     set part [lrange $sorted [expr {[llength $sorted] / 2}] end]
     set name close_leaf_$leaf_copies
-    set copy [odb::dbInst_create $block [$buffer getMaster] $name]
-    set part_net [odb::dbNet_create $block ${name}_net]
-    $part_net setSigType CLOCK
-    [$copy findITerm A] connect $input
-    [$copy findITerm X] connect $part_net
+    set copy [copy_leaf_buffer $buffer $input $name $part]
     set sx 0
     set sy 0
     foreach iterm $part {
-        $iterm disconnect
-        $iterm connect $part_net
         lassign [$iterm getAvgXY] found x y
         incr sx $x
         incr sy $y
@@ -300,23 +164,6 @@ connect_supplies
 # before the clock's latest sink get skew pads at their input, top down,
 # as many as fit under the latest sink, as the tree stage pads them (see
 # flow/cts.tcl); a branch that has no room is worked on below.
-proc sink_arrivals {} {
-    sta::find_timing
-    set arrivals {}
-    foreach pin [sta::all_registers -clock_pins] {
-        set paths [[lindex [$pin vertices] 0] path_iterator rise max]
-        while {[$paths has_next]} {
-            set path [$paths next]
-            if {[regexp {^\d+ ss \^max \S+ \^ \(clock prop\)} [$path tag]]} {
-                dict set arrivals [sta::sta_to_db_pin $pin] [sta::time_sta_ui [$path arrival]]
-                break
-            }
-        }
-        $paths finish
-    }
-    return $arrivals
-}
-
 proc span_below {iterm} {
     global arrivals span branches
     if {[dict exists $arrivals $iterm]} {
@@ -366,6 +213,7 @@ proc plan_lift {iterm floor ceiling padded} {
 
 set skew_pads 0
 for {set round 1} {$round <= $close_skew_rounds} {incr round} {
+    sta::find_timing
     set arrivals [sink_arrivals]
     set span {}
     set branches {}
@@ -387,22 +235,12 @@ for {set round 1} {$round <= $close_skew_rounds} {incr round} {
         set ceiling [expr {$latest - $close_skew_guard}]
         foreach root $roots { plan_lift $root $floor $ceiling 0.0 }
     }
-    set added 0
-    foreach {iterm count} $pads {
-        set pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-        set box [$iterm getBBox]
-        set location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
-        for {set i 0} {$i < $count} {incr i} {
-            insert_buffer -load_pins [list $pin] -buffer_cell $clock_pad_cell -location $location \
-                -buffer_name close_pad_${round}_$added
-            [$iterm getNet] setSigType CLOCK
-            incr added
-        }
-    }
+    set added [insert_pads $pads close_pad_$round]
     note "clock skew: round $round, $added pads on [expr {[llength $pads] / 2}] branches"
     incr skew_pads $added
     if {!$added} break
 }
+sta::find_timing
 set arrivals [sink_arrivals]
 foreach port {clk reg_clk} {
     set span {}
@@ -500,18 +338,7 @@ puts $after_timing
 
 # LEGALIZATION
 # Only new and resized cells move
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] ne "PLACED"} continue
-    if {[dict exists $cells_before $name] &&
-        [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
+legalize_changed $cells_before
 connect_supplies
 
 # NETS TO REROUTE
@@ -519,22 +346,9 @@ connect_supplies
 # changed; the nets of a moved or resized cell keep theirs for the router
 # to mend.
 lassign [snapshot] cells_after nets_after
-set added 0
-set resized 0
-set moved 0
-dict for {name state} $cells_after {
-    if {![dict exists $cells_before $name]} { incr added; continue }
-    set old [dict get $cells_before $name]
-    if {[lindex $old 0] ne [lindex $state 0]} { incr resized }
-    if {[lrange $old 1 end] ne [lrange $state 1 end]} { incr moved }
-}
-set rewired 0
-dict for {name pins} $nets_after {
-    if {[dict exists $nets_before $name] && [dict get $nets_before $name] eq $pins} continue
-    set net [$block findNet $name]
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    incr rewired
-}
+lassign [cell_changes $cells_before $cells_after] added resized moved
+set moved [dict size $moved]
+set rewired [lindex [take_off_wires $nets_before $nets_after {}] 0]
 puts "$tag: $added cells added, $resized resized, $moved moved, $rewired nets rewired"
 global_route -end_incremental -congestion_report_file $reports/$tag.congestion.rpt
 

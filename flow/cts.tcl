@@ -1,6 +1,7 @@
 source flow/common.tcl
 source flow/settings_back.tcl
 source flow/calibrated_rc.tcl
+source flow/rounds.tcl
 
 # BUILD FOLDER
 set build [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/flow"}]
@@ -266,15 +267,7 @@ foreach net [$block getNets] {
     incr split_nets
     foreach part [lrange $parts 1 end] {
         set name clock_leaf_$copies
-        set copy [odb::dbInst_create $block [$buffer getMaster] $name]
-        set part_net [odb::dbNet_create $block ${name}_net]
-        $part_net setSigType CLOCK
-        [$copy findITerm A] connect $input
-        [$copy findITerm X] connect $part_net
-        foreach iterm $part {
-            $iterm disconnect
-            $iterm connect $part_net
-        }
+        set copy [copy_leaf_buffer $buffer $input $name $part]
         lassign [sink_box $part] x0 y0 x1 y1
         $copy setLocation [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
         $copy setPlacementStatus PLACED
@@ -298,23 +291,6 @@ estimate_parasitics -placement
 # delayed at its input by as many pad buffers as fit between its latest sink
 # and the latest sink of its clock, top down, so a branch is padded once for
 # all sinks below it.
-proc sink_arrivals {} {
-    sta::worst_slack_cmd max
-    set arrivals {}
-    foreach pin [sta::all_registers -clock_pins] {
-        set paths [[lindex [$pin vertices] 0] path_iterator rise max]
-        while {[$paths has_next]} {
-            set path [$paths next]
-            if {[regexp {^\d+ ss \^max \S+ \^ \(clock prop\)} [$path tag]]} {
-                dict set arrivals [sta::sta_to_db_pin $pin] [sta::time_sta_ui [$path arrival]]
-                break
-            }
-        }
-        $paths finish
-    }
-    return $arrivals
-}
-
 proc latest_below {iterm} {
     global arrivals latest branches
     if {[dict exists $arrivals $iterm]} {
@@ -354,6 +330,7 @@ proc plan_pads {iterm target padded} {
 
 set padded 0
 for {set round 1} {$round <= $clock_pad_rounds} {incr round} {
+    sta::worst_slack_cmd max
     set arrivals [sink_arrivals]
     set latest {}
     set branches {}
@@ -368,18 +345,7 @@ for {set round 1} {$round <= $clock_pad_rounds} {incr round} {
         }
         foreach root $roots { plan_pads $root $target 0.0 }
     }
-    set added 0
-    foreach {iterm count} $pads {
-        set pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-        set box [$iterm getBBox]
-        set location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
-        for {set i 0} {$i < $count} {incr i} {
-            insert_buffer -load_pins [list $pin] -buffer_cell $clock_pad_cell -location $location \
-                -buffer_name clock_pad_${round}_$added
-            [$iterm getNet] setSigType CLOCK
-            incr added
-        }
-    }
+    set added [insert_pads $pads clock_pad_$round]
     puts "skew padding round $round: $added buffers on [expr {[llength $pads] / 2}] branches"
     incr padded $added
     if {!$added} break

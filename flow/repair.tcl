@@ -1,6 +1,7 @@
 source flow/common.tcl
 source flow/settings_back.tcl
 source flow/calibrated_rc.tcl
+source flow/rounds.tcl
 
 # BUILD FOLDER
 set build [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/flow"}]
@@ -45,27 +46,7 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set block [ord::get_db_block]
 
 # EXTRACTION
-# In a session of its own, see flow/extract.tcl
-proc extract {database tag} {
-    global build
-    exec env EXTRACT_DB=$database EXTRACT_OUT=$build/$tag openroad -no_init -exit flow/extract.tcl \
-        > $build/logs/extract_$tag.log 2>@1
-    foreach corner {ss ff} { read_spef -corner $corner $build/$tag.$corner.spef }
-}
-
-proc summary {tag} {
-    sta::find_timing
-    set slews [sta::max_slew_violation_count]
-    set caps [sta::max_capacitance_violation_count]
-    return [format "%-8s setup %.3f ns (TNS %.1f) at ss, hold %.3f ns at ff, %.3f ns at ss, %d slew and %d capacitance violations" \
-        $tag \
-        [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] max]] \
-        [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene ss] max]] \
-        [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ff] min]] \
-        [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] min]] \
-        $slews $caps]
-}
-
+# In a session of its own, see extract in flow/rounds.tcl
 file mkdir $build/logs
 extract $build/route.odb repair_in
 set before [summary before]
@@ -85,34 +66,14 @@ if {$repair_rounds == 0} {
 }
 
 # NET AND CELL SNAPSHOT
-# A net is rerouted when its set of pins changed or one of its cells moved
-# or changed master.
-proc snapshot {} {
-    set cells {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-    }
-    set nets {}
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net getSigType] in {POWER GROUND}} continue
-        set pins {}
-        foreach iterm [$net getITerms] { lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }
-        dict set nets [$net getName] [lsort $pins]
-    }
-    return [list $cells $nets]
-}
+# What the round changes is read against it below.
 lassign [snapshot] cells_before nets_before
 
 # REPAIR
 # The extracted parasitics time the existing nets; the calibrated wire
 # values serve the repair's estimates for nets it creates or splits.
-set_calibrated_rc
-global_route -start_incremental
-# Reading SPEF leaves the resizer without a parasitics source, so the nets
-# it makes were timed on bare pins (EST-0027 in run r08's round). The
-# placement source gives them the calibrated estimates and leaves the
-# extraction on every other net.
-est::set_parasitics_src placement
+# See start_incremental_repair in flow/rounds.tcl.
+start_incremental_repair
 # The antenna rounds after the repair hang diodes on its nets, and in run
 # r18 42 pins ended over the 1.5 ns slew limit at ss (worst 1.847 ns at
 # u_band.u_upright_0/din0[5]) and 6 over their capacitance limit, so slew
@@ -125,18 +86,7 @@ repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin
 
 # Only new and resized cells move
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] ne "PLACED"} continue
-    if {[dict exists $cells_before $name] &&
-        [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
+legalize_changed $cells_before
 connect_supplies
 
 lassign [snapshot] cells_after nets_after
@@ -144,28 +94,20 @@ set changed_cells 0
 dict for {name state} $cells_after {
     if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $state} { incr changed_cells }
 }
-set touched {}
-set rewired {}
+# A net is touched when its pins changed or one of its cells is new,
+# moved or resized; only those whose pins changed lose their wires
+set touched 0
 dict for {name pins} $nets_after {
-    set changed [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins}]
-    set moved $changed
-    if {!$moved} {
-        foreach pin $pins {
-            set cell [file dirname $pin]
-            if {![dict exists $cells_before $cell] || [dict get $cells_before $cell] ne [dict get $cells_after $cell]} {
-                set moved 1
-                break
-            }
-        }
+    set moved [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins}]
+    foreach pin $pins {
+        if {$moved} break
+        set cell [file dirname $pin]
+        if {![dict exists $cells_before $cell] || [dict get $cells_before $cell] ne [dict get $cells_after $cell]} { set moved 1 }
     }
-    if {$moved} { lappend touched $name }
-    if {$changed} {
-        set net [$block findNet $name]
-        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-        lappend rewired $name
-    }
+    incr touched $moved
 }
-puts "repair: $changed_cells cells new, moved or resized; [llength $touched] nets touched, [llength $rewired] of them with new pins and their wires taken off"
+set rewired [lindex [take_off_wires $nets_before $nets_after {}] 0]
+puts "repair: $changed_cells cells new, moved or resized; $touched nets touched, $rewired of them with new pins and their wires taken off"
 global_route -end_incremental -congestion_report_file $reports/repair.congestion.rpt
 
 # DETAILED ROUTE
@@ -224,8 +166,8 @@ set report [open $reports/repair.summary.rpt w]
 puts $report $before
 puts $report $after
 puts $report "cells changed    $changed_cells"
-puts $report "nets touched     [llength $touched]"
-puts $report "nets rewired     [llength $rewired]"
+puts $report "nets touched     $touched"
+puts $report "nets rewired     $rewired"
 puts $report "antenna rounds   $rounds"
 if {$antenna_error ne ""} { puts $report "antenna repair stopped: $antenna_error" }
 puts $report "router violations $violations"

@@ -6,7 +6,14 @@ set sdc_eco_shift constraints/fde_eco_shift.sdc
 # ECO's wires change only around its own cells, so it needs less than the
 # base's 0.05 ns, which had to cover the step from global to detailed route.
 set eco_hold_margin 0.02
-set eco_slew_margin 5                ;# percent under the SDC's 1.0 ns
+# Slew is repaired a fifth under the ECO's 1.0 ns, as the base's repair
+# round keeps a fifth in hand: in r23c's ECO the nets of its slew buffers,
+# repaired 5% under on estimated wires, read 1.03 to 1.11 ns once routed,
+# up to 17% over their estimate.
+set eco_max_transition 1.0           ;# ns, as in the ECO's SDC
+set eco_slew_margin 20               ;# percent
+set eco_pin_buffer sky130_fd_sc_hd__buf_8   ;# beside an SRAM input still over the margin
+set eco_net_buffer sky130_fd_sc_hd__buf_8   ;# after a driver that is the strongest of its kind
 set eco_setup_margin 0.1             ;# ns at ss, for the step from estimate to extraction on the new nets
 
 # Clock buffers and inverters, delay cells and buf_1 are kept out of the
@@ -23,10 +30,6 @@ set eco_repair_dont_use [list sky130_fd_sc_hd__clkbuf_* sky130_fd_sc_hd__clkinv_
 # 505 of 847 resized cells moved with the padding, and the router started
 # from 44,154 violations.
 set eco_place_pad 0                  ;# sites each side, conb_1 keeps one
-# Fill is taken out within this distance of every new or resized cell and
-# put back after routing
-set eco_fill_reach_x 10.0            ;# um
-set eco_fill_reach_rows 1
 # The gaps are filled again with plain fill cells only, and and2_0 is not
 # used, so that no new decap cell can stand beside an and2_0 (npc.2)
 set eco_fill_cells {

@@ -1,6 +1,8 @@
 set settings [expr {[info exists ::env(FLOORPLAN_SETTINGS)] ? $::env(FLOORPLAN_SETTINGS) : "flow/settings.tcl"}]
 set database [expr {[info exists ::env(FLOORPLAN_DB)] ? $::env(FLOORPLAN_DB) : "build/flow/place.odb"}]
 source $settings
+# sram_output_loads
+source flow/rounds.tcl
 set_thread_count $threads
 
 set failures 0
@@ -192,18 +194,10 @@ foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $sram_master} continue
     foreach iterm [$inst getITerms] {
         if {![regexp {^dout[01]\[} [[$iterm getMTerm] getName]]} continue
-        set net [$iterm getNet]
-        if {$net eq "NULL"} continue
-        set loads {}
-        foreach other [$net getITerms] {
-            if {[$other isInputSignal]} { lappend loads $other }
-        }
-        if {![llength $loads]} continue
+        set found [sram_output_loads $iterm]
+        if {![llength $found]} continue
         incr outputs
-        set pin [$iterm getBBox]
-        set load [[lindex $loads 0] getBBox]
-        set distance [expr {abs(([$pin xMin] + [$pin xMax]) / 2 - ([$load xMin] + [$load xMax]) / 2) +
-                            abs(([$pin yMin] + [$pin yMax]) / 2 - ([$load yMin] + [$load yMax]) / 2)}]
+        lassign $found loads distance
         if {[llength $loads] != 1 || $distance > $reach} {
             incr far
             if {$far <= 5} {

@@ -158,9 +158,12 @@ proc stronger {master} {
 # r23's _32409_, an o21ai_4 on 180 fF with an antenna diode). The buffers
 # are named PREFIX_pin_N and PREFIX_net_N. Returns the upsized drivers and
 # the number of buffers.
+# Cells, nets and pins go from the timer to the database as objects, never
+# by name: a bus net's database name escapes its brackets, and a lookup by
+# the timer's name found no net there (port1_upright[19] in the ECO's
+# first try on r23c).
 proc mend_electrical {prefix pin_buffer net_buffer} {
     global sram_master
-    set block [ord::get_db_block]
     set upsized {}
     for {set pass 1} {$pass <= 3} {incr pass} {
         sta::find_timing
@@ -171,20 +174,22 @@ proc mend_electrical {prefix pin_buffer net_buffer} {
             set net [get_nets -quiet -of_objects $pin]
             if {$net eq ""} continue
             foreach other [get_pins -quiet -of_objects $net] {
-                if {[get_property $other direction] eq "output"} { dict set drivers [get_name [get_cells -of_objects $other]] 1 }
+                if {[get_property $other direction] ne "output"} continue
+                set cell [get_cells -of_objects $other]
+                dict set drivers [get_full_name $cell] $cell
             }
         }
         set changed 0
-        foreach name [dict keys $drivers] {
-            set inst [$block findInst $name]
-            if {$inst eq "NULL" || [[$inst getMaster] getType] ne "CORE"} continue
+        dict for {name cell} $drivers {
+            set inst [sta::sta_to_db_inst $cell]
+            if {[[$inst getMaster] getType] ne "CORE"} continue
             set master [[$inst getMaster] getName]
             set next [stronger $master]
             if {$next eq ""} {
                 note "electrical: $name is $master, the strongest of its kind"
                 continue
             }
-            replace_cell $name $next
+            replace_cell $cell $next
             note "electrical: $name $master to $next"
             lappend upsized $name
             incr changed
@@ -198,22 +203,20 @@ proc mend_electrical {prefix pin_buffer net_buffer} {
         set pin [get_pins -quiet $name]
         if {$pin eq ""} { error "electrical: pin $name of the violation list is not found" }
         set net [get_nets -quiet -of_objects $pin]
-        if {$net eq "" || [dict exists $done [get_name $net]]} continue
+        if {$net eq "" || [dict exists $done [get_full_name $net]]} continue
+        [sta::sta_to_db_net $net] setDoNotTouch 0
         set cell [get_cells -of_objects $pin]
-        set dbnet [$block findNet [get_name $net]]
-        $dbnet setDoNotTouch 0
         if {[get_property $cell ref_name] eq $sram_master && [get_property $pin direction] eq "input"} {
-            set iterm [[$block findInst [get_name $cell]] findITerm [get_property $pin lib_pin_name]]
-            set box [$iterm getBBox]
+            set box [[sta::sta_to_db_pin $pin] getBBox]
             set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
             set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-            insert_buffer -load_pins [list $name] -buffer_cell $pin_buffer -location [list $x $y] \
+            insert_buffer -load_pins [list $pin] -buffer_cell $pin_buffer -location [list $x $y] \
                 -buffer_name ${prefix}_pin_$buffered
             note "electrical: $name gets a $pin_buffer beside it"
         } else {
-            dict set done [get_name $net] 1
-            insert_buffer -net [get_name $net] -buffer_cell $net_buffer -buffer_name ${prefix}_net_$buffered
-            note "electrical: net [get_name $net] gets a $net_buffer after its driver"
+            dict set done [get_full_name $net] 1
+            insert_buffer -net $net -buffer_cell $net_buffer -buffer_name ${prefix}_net_$buffered
+            note "electrical: net [get_full_name $net] gets a $net_buffer after its driver"
         }
         incr buffered
     }

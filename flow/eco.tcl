@@ -96,25 +96,60 @@ set moved [dict size $moved]
 puts "eco: $added cells added, $resized resized, $moved moved; $rewired nets lose their wires, $rewired_moved of them only for a moved cell"
 global_route -end_incremental -congestion_report_file $reports/fde_eco.congestion.rpt
 
-# DETAILED ROUTE
-detailed_route -output_drc $reports/fde_eco.drc.rpt -verbose 1
-
-# ANTENNAS
+# DETAILED ROUTE AND ANTENNAS
 # As in the base's repair round, a stop of the antenna repair ends the
-# loop and stands in the summary.
-set rounds 0
-set antenna_error ""
-while {[check_antennas -report_file $reports/fde_eco.antennas.rpt] && $rounds < $antenna_route_rounds} {
-    if {[catch {repair_antennas $antenna_diode -iterations $eco_antenna_iterations -ratio_margin $antenna_ratio_margin} message]} {
-        set antenna_error $message
-        break
-    }
-    connect_supplies
+# loop and stands in the summary. Returns the antenna rounds, the stop's
+# message, the nets left over the ratio and the router's violations.
+proc route_round {} {
+    global reports antenna_route_rounds antenna_diode eco_antenna_iterations antenna_ratio_margin
     detailed_route -output_drc $reports/fde_eco.drc.rpt -verbose 1
-    incr rounds
+    set rounds 0
+    set antenna_error ""
+    while {[check_antennas -report_file $reports/fde_eco.antennas.rpt] && $rounds < $antenna_route_rounds} {
+        if {[catch {repair_antennas $antenna_diode -iterations $eco_antenna_iterations -ratio_margin $antenna_ratio_margin} message]} {
+            set antenna_error $message
+            break
+        }
+        connect_supplies
+        detailed_route -output_drc $reports/fde_eco.drc.rpt -verbose 1
+        incr rounds
+    }
+    set antenna_nets [check_antennas -report_file $reports/fde_eco.antennas.rpt]
+    return [list $rounds $antenna_error $antenna_nets [detailed_route_num_drvs]]
 }
-set antenna_nets [check_antennas -report_file $reports/fde_eco.antennas.rpt]
-set violations [detailed_route_num_drvs]
+lassign [route_round] rounds antenna_error antenna_nets violations
+
+# SECOND ROUND
+# On the first round's own extraction, each pin still over the limit less
+# eco_round2_margin is mended as in the closing rounds, and hold is
+# repaired again on the extracted wires, since stronger drivers speed
+# paths up. The first round of r23c's ECO with this script ended with 4
+# pins at 1.02 and 1.03 ns at ss on two nets, each a flop driving one
+# upsized gain buffer far away, which no step before routing had seen.
+write_db $eco/fde_eco_round1.odb
+file mkdir $build/logs
+extract $eco/fde_eco_round1.odb eco_round1
+set round1 [summary round1]
+puts $round1
+lassign [snapshot] cells_round1 nets_round1
+start_incremental_repair
+set_max_transition [expr {$eco_max_transition * (1.0 - $eco_round2_margin / 100.0)}] [current_design]
+lassign [mend_electrical eco2 $eco_pin_buffer $eco_net_buffer] upsized2 buffered2
+set_max_transition $eco_max_transition [current_design]
+foreach master $eco_hold_cells { unset_dont_use [get_lib_cells */$master] }
+repair_timing -hold -hold_margin $eco_hold_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+foreach master $eco_hold_cells { set_dont_use [get_lib_cells */$master] }
+legalize_changed $cells_round1
+connect_supplies
+lassign [snapshot] cells_round2 nets_round2
+lassign [cell_changes $cells_round1 $cells_round2] added2 resized2 moved2
+lassign [take_off_wires $nets_round1 $nets_round2 $moved2] rewired2_pins rewired2_moved
+set moved2 [dict size $moved2]
+puts "eco round 2: $added2 cells added, $resized2 resized, $moved2 moved; [expr {$rewired2_pins + $rewired2_moved}] nets lose their wires"
+global_route -end_incremental -congestion_report_file $reports/fde_eco.congestion2.rpt
+lassign [route_round] rounds2 antenna_error2 antenna_nets violations
+if {$antenna_error eq ""} { set antenna_error $antenna_error2 }
+file delete $eco/fde_eco_round1.odb
 
 # FILL
 filler_placement -prefix ECO_FILLER_ $eco_fill_cells
@@ -156,6 +191,8 @@ puts $report "drivers upsized  [llength [lsort -unique $upsized]]"
 puts $report "buffers for slew $buffered"
 puts $report "nets rewired     $rewired ($rewired_moved for moved cells only)"
 puts $report "antenna rounds   $rounds"
+puts $report $round1
+puts $report "round 2          $added2 cells added, $resized2 resized, $moved2 moved, [expr {$rewired2_pins + $rewired2_moved}] nets rewired, [llength [lsort -unique $upsized2]] drivers upsized, $buffered2 buffers for slew, $rounds2 antenna rounds"
 puts $report "antenna nets     $antenna_nets"
 if {$antenna_error ne ""} { puts $report "antenna repair stopped: $antenna_error" }
 puts $report "router violations $violations"

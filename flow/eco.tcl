@@ -62,10 +62,21 @@ lassign [snapshot] cells_before nets_before
 # over the margin after hold repair is mended as in the closing rounds, with
 # the delay cells kept out again.
 set log {}
+# Setup is repaired with test_mode and scan_en held at 0, as the sign-off's
+# func mode holds them. With them free, the flow's worst path is the reset
+# bypass from rst_n, which no sign-off mode times (DR39) and no repair
+# mends; in the second ECO on r23c the setup repair stayed on it, and the
+# clk group ended 5 ps short at ss in the sign-off run.
+proc repair_setup {margin} {
+    set controls [get_ports {test_mode scan_en}]
+    set_case_analysis 0 $controls
+    repair_timing -setup -setup_margin $margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+    unset_case_analysis $controls
+}
 start_incremental_repair
 foreach master $eco_repair_dont_use { set_dont_use [get_lib_cells */$master] }
 repair_design -slew_margin $eco_slew_margin
-repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+repair_setup $eco_setup_margin
 foreach master $eco_hold_cells { unset_dont_use [get_lib_cells */$master] }
 repair_timing -hold -hold_margin $eco_hold_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 foreach master $eco_hold_cells { set_dont_use [get_lib_cells */$master] }
@@ -121,11 +132,12 @@ lassign [route_round] rounds antenna_error antenna_nets violations
 
 # SECOND ROUND
 # On the first round's own extraction, each pin still over the limit less
-# eco_round2_margin is mended as in the closing rounds, and hold is
-# repaired again on the extracted wires, since stronger drivers speed
-# paths up. The first round of r23c's ECO with this script ended with 4
-# pins at 1.02 and 1.03 ns at ss on two nets, each a flop driving one
-# upsized gain buffer far away, which no step before routing had seen.
+# eco_round2_margin is mended as in the closing rounds, setup is repaired
+# to eco_round2_setup_margin, and hold is repaired again on the extracted
+# wires, since stronger drivers speed paths up. The first round of r23c's
+# ECO with this script ended with 4 pins at 1.02 and 1.03 ns at ss on two
+# nets, each a flop driving one upsized gain buffer far away, which no
+# step before routing had seen.
 write_db $eco/fde_eco_round1.odb
 file mkdir $build/logs
 extract $eco/fde_eco_round1.odb eco_round1
@@ -136,6 +148,7 @@ start_incremental_repair
 set_max_transition [expr {$eco_max_transition * (1.0 - $eco_round2_margin / 100.0)}] [current_design]
 lassign [mend_electrical eco2 $eco_pin_buffer $eco_net_buffer] upsized2 buffered2
 set_max_transition $eco_max_transition [current_design]
+repair_setup $eco_round2_setup_margin
 foreach master $eco_hold_cells { unset_dont_use [get_lib_cells */$master] }
 repair_timing -hold -hold_margin $eco_hold_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 foreach master $eco_hold_cells { set_dont_use [get_lib_cells */$master] }

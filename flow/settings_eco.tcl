@@ -13,6 +13,7 @@ set eco_hold_margin 0.02
 set eco_max_transition 1.0           ;# ns, as in the ECO's SDC
 set eco_slew_margin 20               ;# percent
 set eco_round2_margin 5             ;# percent, on the first round's extraction
+set eco_round2_setup_margin 0.05    ;# ns at ss, on the first round's extraction
 set eco_pin_buffer sky130_fd_sc_hd__buf_8   ;# beside an SRAM input still over the margin
 set eco_net_buffer sky130_fd_sc_hd__buf_8   ;# after a driver that is the strongest of its kind
 set eco_setup_margin 0.1             ;# ns at ss, for the step from estimate to extraction on the new nets

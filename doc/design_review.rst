@@ -647,6 +647,25 @@ Runs r20 and r21 and a read of r18's final database found the faults below.
        reset bypass at -0.62 ns (test controls free), which no sign-off
        mode times.
      - run r23c (runs/r23c_close.rst)
+   * - DR40
+     - The automotive ECO on r23c left 46 pins over its 1.0 ns transition
+       limit at ss. Fill came out only within 10 um of each new or
+       resized cell, so legalization moved one resized cell 383 um from
+       its loads (2.89 ns); its slew repair aimed 5% under the limit on
+       estimated wires, and the nets of its buffers and several SRAM
+       inputs read 1.03 to 1.19 ns once routed.
+     - major
+     - All fill comes out before anything moves; slew is repaired 20%
+       under the limit, what stays over 0.8 ns is mended as in the
+       closing rounds, and a second round on the first round's own
+       extraction mends each pin over 0.95 ns and repairs hold again
+       (commits da227df and 0dfa16a). Run r23c-eco2 closes electrical;
+       its setup repair had the test controls free, stayed on the reset
+       bypass (DR39) and left the base's worst path 5 ps short at ss,
+       so commit 00e73c6 repairs setup with ``test_mode`` and ``scan_en``
+       at 0 in both rounds.
+     - run r23c-eco2 (runs/r23c_eco2.rst); the whole ECO stage of
+       00e73c6 is not yet run
 
 Results so far
 --------------
@@ -697,3 +716,10 @@ Results so far
   reach (DR28), and our skew check reads 0.586 ns at ss. DR18 closes with
   it. DR19 stays open, since setup was met only after the repair and
   closing rounds, not on the routed database.
+- Run r26 (runs/r26_clean.rst) is ``make signoff`` of commit da227df on a
+  clean checkout with an empty build folder. Every stage ran under make
+  from the RTL, none stamped by hand or taken from another folder (DR20),
+  and its databases are byte for byte r23's and r23c's. Its sign-off run
+  gives SIGNOFF PASS with 28 groups and every own check passes, so the
+  base revision is signed off on a database that rebuilds from the
+  commit. DR19 stays open on the same grounds as for r23c.

@@ -5,7 +5,9 @@ Face detection engine: integration
 sky130hd, flat, with its ten sky130_sram_2kbyte_1rw1r_32x512_8 macros
 inside (5,440 x 1,360 um up to run r08). The figures marked r23c below come
 from run r23c's final database and its recorded sign-off run
-(runs/r23c_close.rst), the base revision's first SIGNOFF PASS; those
+(runs/r23c_close.rst), the base revision's first SIGNOFF PASS, which run
+r26 rebuilt byte for byte by ``make signoff`` from a clean checkout
+(runs/r26_clean.rst); those
 marked r08 or r18 come from earlier databases. It sits between the
 scaler to the north and the CPU subsystem to the south. Its ports, streams and registers are given in the interface
 specification, and its function in the specification.
@@ -181,7 +183,7 @@ power at tt, workload run  168.7 mW, an estimate           r23c
 SRAMs in the power         106.3 mW, an estimate           r23c
 clock network in it        31.5 mW                         r23c
 static IR drop             1.07% (19.2 mV)                 r23c
-power, automotive ECO      165.4 mW, an estimate           r18
+power, automotive ECO      169.0 mW, an estimate           r23c-eco2
 static IR drop             1.16% on VPWR and on VGND       r08
 worst drop                 20.9 mV, beside the high        r08
                            classifier SRAM
@@ -203,12 +205,15 @@ Two revisions are handed off.
   written from those SDCs.
 
 Both revisions have the cell name ``fde``, so an SoC takes the views of one
-of them. The automotive revision made from r23c (runs/r23c_eco.rst)
-changes 1.18% of the cells and meets setup and hold at every corner with
-0.06 ns of hold uncertainty, but 46 pins stay over its 1.0 ns transition
-limit at ss, so it is not signed off. Its views and the base's were
-written from r23c by ``make handoff``, and ``make check-views`` passes its
-16 checks on each.
+of them. The latest automotive revision, made from r23c's database
+(r26's) by the ECO stage of commit 0dfa16a (runs/r23c_eco2.rst), changes
+2.42% of the cells, has no pin over its 1.0 ns transition limit and meets
+hold at every corner with 0.06 ns of uncertainty (+0.021 ns at ff), but
+misses setup at ss by 0.005 ns on one endpoint, so it is not signed off.
+The hand-off views of both revisions were last written from r23c and its
+first ECO (runs/r23c_eco.rst) by ``make handoff``, and ``make
+check-views`` passes its 16 checks on each; they are to be written again
+from the signed-off ECO.
 
 Views
 -----

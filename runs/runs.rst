@@ -344,6 +344,26 @@ of r05.
      - 0
      - 0
      - 757,852
+   * - r26
+     - da227df
+     - ``make signoff`` on a clean checkout, every stage from the RTL; whole sign-off, recorded: SIGNOFF PASS; final database byte for byte r23c's
+     - 56,639
+     - +0.054
+     - 0
+     - +0.006
+     - 0
+     - 0
+     - 751,022
+   * - r23c-eco2
+     - 0dfa16a
+     - automotive ECO on r23c (= r26), two rounds; GDS; whole sign-off, recorded: SIGNOFF FAIL (setup at ss, -0.005 ns)
+     - 57,437
+     - -0.005
+     - -0.005
+     - +0.021
+     - 0
+     - 0
+     - 763,705
 
 Run r05 is the first that the committed flow takes to a GDS, and the first
 whole sign-off run. Its cell count and area leave out taps, fill and the
@@ -486,4 +506,11 @@ groups, and the flow at that commit is what the main line builds
 r23c-eco is the automotive ECO stage of commit 6af8057 on r23c; its hold
 is under the ECO's 0.06 ns uncertainty and its figures are its recorded
 sign-off run's (runs/r23c_eco.rst).
-
+r26 is ``make signoff`` of commit da227df on a clean checkout with an
+empty build folder: every stage ran under make from the RTL, and the
+tree, routed, repaired, closed and final databases are byte for byte
+r23's and r23c's, so its figures are r23c's; its own checks pass
+(runs/r26_clean.rst). r23c-eco2 is the ECO stage of commit 0dfa16a on
+r23c's final database, which is r26's; electrical closes at the ECO's
+1.0 ns, and setup misses by 5 ps at ss on one endpoint
+(runs/r23c_eco2.rst).

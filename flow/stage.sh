@@ -20,8 +20,17 @@ done
 
 # A stage reruns when the hash of its command and inputs differs from its
 # stamp. Dates are not trusted, because build/ can come back from an
-# earlier session.
-hash=$( { echo "$*"; for input in $inputs; do echo "$input"; cat "$input"; done; } | sha256sum | cut -d' ' -f1)
+# earlier session. A SPEF's *DATE line is left out of the hash: sign-off
+# extracts again on each run, and the same parasitics with a new date
+# would otherwise run the ECO again after every base sign-off.
+content() {
+    if [[ $1 == *.spef ]]; then
+        grep -v '^\*DATE ' "$1"
+    else
+        cat "$1"
+    fi
+}
+hash=$( { echo "$*"; for input in $inputs; do echo "$input"; content "$input"; done; } | sha256sum | cut -d' ' -f1)
 
 if [[ -f $stamp && -e $output && $(cat "$stamp") == "$hash" ]]; then
     echo "$name: up to date"

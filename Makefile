@@ -266,6 +266,16 @@ bounds-bad:
 	$(call expect_bound_failure,hold_share_bad,STAGE=final HOLD_SHARE_LIMIT=0.01,scripts/hold_share.tcl,^FAIL hold repair cells take)
 	$(call expect_bound_failure,eco_headroom_bad,STAGE=final ECO_MAX_TRANSITION=0.05 ECO_HEADROOM_SHARE=0.01,scripts/eco_headroom.tcl,^FAIL the ECO faces)
 
+# Skew and hold-buffer share of the ECO revision, on its database and its
+# own extraction. The clock tree is frozen, so the skew should not move;
+# the hold share counts the base's hold buffers and the ECO's together.
+.PHONY: own-checks-eco
+own-checks-eco: eco
+	@failed=0; \
+	FLOW_BUILD=$(ECO) FLOW_LIB=$(BUILD)/lib STAGE=fde_eco $(OPENROAD) scripts/clock_skew.tcl || failed=1; \
+	FLOW_BUILD=$(ECO) STAGE=fde_eco $(OPENROAD) scripts/hold_share.tcl || failed=1; \
+	exit $$failed
+
 # Added, resized and moved cells of the ECO against the base's standard
 # cells; the bad bound must fail on the share itself
 eco-share:
@@ -293,7 +303,7 @@ signoff: gds
 signoff-eco: eco
 	@failed=0; \
 	signoff run signoff/fde_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed=1; \
-	$(MAKE) eco-share eco-share-bad || failed=1; \
+	$(MAKE) eco-share eco-share-bad own-checks-eco || failed=1; \
 	exit $$failed
 
 # CONTINUOUS INTEGRATION

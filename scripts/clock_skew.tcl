@@ -5,7 +5,8 @@ source flow/calibrated_rc.tcl
 # BUILD FOLDER
 set build [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/flow"}]
 set reports $build/reports
-set sram_lib $build/lib/[file tail $sram_lib]
+# The ECO's folder has no SRAM view of its own: FLOW_LIB names the base's
+set sram_lib [expr {[info exists ::env(FLOW_LIB)] ? $::env(FLOW_LIB) : "$build/lib"}]/[file tail $sram_lib]
 file mkdir $reports
 
 set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "cts"}]

@@ -111,9 +111,52 @@ global_route -end_incremental -congestion_report_file $reports/fde_eco.congestio
 # As in the base's repair round, a stop of the antenna repair ends the
 # loop and stands in the summary. Returns the antenna rounds, the stop's
 # message, the nets left over the ratio and the router's violations.
+# The signal nets named in the router's violation report. The report
+# escapes the hierarchy's slashes, which the database's names do not.
+proc violation_nets {path} {
+    set block [ord::get_db_block]
+    set nets {}
+    set source [open $path]
+    foreach line [split [read $source] \n] {
+        if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
+        foreach item [regexp -all -inline {net:\S+} $sources] {
+            set name [string range $item 4 end]
+            set net [$block findNet $name]
+            if {$net eq "NULL"} { set net [$block findNet [string map {\\/ /} $name]] }
+            if {$net eq "NULL"} { error "the router's report names net $name, which the database has not" }
+            if {[$net isSpecial]} continue
+            dict set nets [$net getName] $net
+        }
+    }
+    close $source
+    return [dict values $nets]
+}
+
+# Detailed route up to eco_route_iterations; then the wires come off the
+# nets of each violation left, and the router takes them again from their
+# guides
+proc route_and_retry {} {
+    global reports eco_route_iterations eco_reroute_rounds
+    detailed_route -output_drc $reports/fde_eco.drc.rpt -droute_end_iter $eco_route_iterations -verbose 1
+    set tries 0
+    while {[detailed_route_num_drvs] > 0 && $tries < $eco_reroute_rounds} {
+        set nets [violation_nets $reports/fde_eco.drc.rpt]
+        if {![llength $nets]} {
+            note "router: [detailed_route_num_drvs] violations name no signal net"
+            break
+        }
+        foreach net $nets {
+            if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        }
+        note "router: [detailed_route_num_drvs] violations left, [llength $nets] nets routed again: [join [lmap net $nets {$net getName}] { }]"
+        detailed_route -output_drc $reports/fde_eco.drc.rpt -droute_end_iter $eco_route_iterations -verbose 1
+        incr tries
+    }
+}
+
 proc route_round {} {
     global reports antenna_route_rounds antenna_diode eco_antenna_iterations antenna_ratio_margin
-    detailed_route -output_drc $reports/fde_eco.drc.rpt -verbose 1
+    route_and_retry
     set rounds 0
     set antenna_error ""
     while {[check_antennas -report_file $reports/fde_eco.antennas.rpt] && $rounds < $antenna_route_rounds} {
@@ -122,7 +165,7 @@ proc route_round {} {
             break
         }
         connect_supplies
-        detailed_route -output_drc $reports/fde_eco.drc.rpt -verbose 1
+        route_and_retry
         incr rounds
     }
     set antenna_nets [check_antennas -report_file $reports/fde_eco.antennas.rpt]

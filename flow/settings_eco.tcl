@@ -1,5 +1,12 @@
 # AUTOMOTIVE ECO
-set eco_threads 4                    ;# OpenROAD and the detailed router
+set eco_threads 8                    ;# OpenROAD and the detailed router
+# The ECO at c64ed81 on r26 ended its router's search at 3 violations from
+# the 24th iteration on, and spent about 3.5 minutes on each further one.
+# The router stops at eco_route_iterations; the nets of what is left lose
+# their wires and are routed again from their guides, up to
+# eco_reroute_rounds times.
+set eco_route_iterations 24
+set eco_reroute_rounds 2
 set sdc_eco_func constraints/fde_eco_func.sdc
 set sdc_eco_shift constraints/fde_eco_shift.sdc
 # Hold is repaired to 0.02 ns on top of the ECO's 0.06 ns uncertainty. The

@@ -67,16 +67,93 @@ set log {}
 # bypass from rst_n, which no sign-off mode times (DR39) and no repair
 # mends; in the second ECO on r23c the setup repair stayed on it, and the
 # clk group ended 5 ps short at ss in the sign-off run.
-proc repair_setup {margin} {
+#
+# repair_timing estimates every net from placement, and on r26's final
+# database that estimate reads the worst setup paths 0.2 to 1.8 ns better
+# than the extraction: +0.637 ns against +0.054 ns at
+# u_sequencer.class_address_reg[3], the endpoint that r23c-eco2 missed, so
+# the repair saw nothing under its 0.1 ns margin (RSZ-0098). So the
+# extraction's slack is read at every endpoint within eco_setup_window
+# first (extracted_setup), and once the estimate is in force each of their
+# clock pins gets a setup uncertainty that takes back the estimate's gain
+# (compensate_estimate); repair_setup then sees the extraction's slack and
+# clears them after. A pin's uncertainty replaces the clock's, so the
+# SDC's own is added to it. Where endpoints share a clock pin (an SRAM),
+# the gain of the one with the least slack is taken.
+proc with_test_controls_low {script} {
     set controls [get_ports {test_mode scan_en}]
     set_case_analysis 0 $controls
-    repair_timing -setup -setup_margin $margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+    set code [catch {uplevel 1 $script} result]
     unset_case_analysis $controls
+    if {$code} { error $result }
+    return $result
 }
+
+# Each endpoint within window of 0 on the parasitics in force: its slack
+# and its clock pin. Endpoints without a clock pin (outputs) are left out.
+proc extracted_setup {window} {
+    with_test_controls_low {
+        set slacks {}
+        foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max $window] {
+            set clock_pin [get_property $path endpoint_clock_pin]
+            if {$clock_pin eq ""} continue
+            dict set slacks [get_full_name [get_property $path endpoint]] \
+                [list [get_property $path slack] [get_full_name $clock_pin]]
+        }
+    }
+    return $slacks
+}
+
+# Sets the uncertainties on the placement estimate, checks that the
+# endpoint with the least slack reads its extracted slack again, and
+# returns the clock pins and the largest gain taken back
+proc compensate_estimate {extracted} {
+    global eco_setup_uncertainty
+    if {![dict size $extracted]} { return [list {} 0.0] }
+    estimate_parasitics -placement
+    with_test_controls_low {
+        set gains {}
+        dict for {pin entry} $extracted {
+            lassign $entry slack clock_pin
+            set estimate [get_property [lindex [find_timing_paths -to [get_pins $pin] -path_delay max] 0] slack]
+            if {![dict exists $gains $clock_pin] || $slack < [lindex [dict get $gains $clock_pin] 0]} {
+                dict set gains $clock_pin [list $slack [expr {$estimate - $slack}] $pin]
+            }
+        }
+        set pins {}
+        set largest 0.0
+        set worst ""
+        dict for {clock_pin entry} $gains {
+            lassign $entry slack gain pin
+            if {$worst eq "" || $slack < [lindex $worst 0]} { set worst [list $slack $pin $gain] }
+            if {$gain <= 0.0} continue
+            set_clock_uncertainty -setup [expr {$eco_setup_uncertainty + $gain}] [get_pins $clock_pin]
+            lappend pins $clock_pin
+            set largest [expr {max($largest, $gain)}]
+        }
+        lassign $worst slack pin gain
+        set reading [get_property [lindex [find_timing_paths -to [get_pins $pin] -path_delay max] 0] slack]
+        if {$gain > 0.0 && abs($reading - $slack) > 0.002} {
+            error [format "compensated estimate at %s reads %.3f ns, the extraction %.3f ns" $pin $reading $slack]
+        }
+    }
+    return [list $pins $largest]
+}
+
+proc repair_setup {margin pins} {
+    with_test_controls_low {
+        repair_timing -setup -setup_margin $margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+    }
+    foreach pin $pins { unset_clock_uncertainty -setup [get_pins $pin] }
+}
+set extracted [extracted_setup $eco_setup_window]
 start_incremental_repair
+lassign [compensate_estimate $extracted] compensated largest_gain
+note [format "setup: %d endpoints within %.1f ns of the extraction, %d clock pins compensated, largest gain %.3f ns" \
+    [dict size $extracted] $eco_setup_window [llength $compensated] $largest_gain]
 foreach master $eco_repair_dont_use { set_dont_use [get_lib_cells */$master] }
 repair_design -slew_margin $eco_slew_margin
-repair_setup $eco_setup_margin
+repair_setup $eco_setup_margin $compensated
 foreach master $eco_hold_cells { unset_dont_use [get_lib_cells */$master] }
 repair_timing -hold -hold_margin $eco_hold_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 foreach master $eco_hold_cells { set_dont_use [get_lib_cells */$master] }
@@ -187,11 +264,15 @@ extract $eco/fde_eco_round1.odb eco_round1
 set round1 [summary round1]
 puts $round1
 lassign [snapshot] cells_round1 nets_round1
+set extracted [extracted_setup $eco_setup_window]
 start_incremental_repair
+lassign [compensate_estimate $extracted] compensated largest_gain
+note [format "setup, round 2: %d endpoints within %.1f ns of the extraction, %d clock pins compensated, largest gain %.3f ns" \
+    [dict size $extracted] $eco_setup_window [llength $compensated] $largest_gain]
 set_max_transition [expr {$eco_max_transition * (1.0 - $eco_round2_margin / 100.0)}] [current_design]
 lassign [mend_electrical eco2 $eco_pin_buffer $eco_net_buffer] upsized2 buffered2
 set_max_transition $eco_max_transition [current_design]
-repair_setup $eco_round2_setup_margin
+repair_setup $eco_round2_setup_margin $compensated
 foreach master $eco_hold_cells { unset_dont_use [get_lib_cells */$master] }
 repair_timing -hold -hold_margin $eco_hold_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 foreach master $eco_hold_cells { set_dont_use [get_lib_cells */$master] }

@@ -24,6 +24,8 @@ set eco_round2_setup_margin 0.05    ;# ns at ss, on the first round's extraction
 set eco_pin_buffer sky130_fd_sc_hd__buf_8   ;# beside an SRAM input still over the margin
 set eco_net_buffer sky130_fd_sc_hd__buf_8   ;# after a driver that is the strongest of its kind
 set eco_setup_margin 0.1             ;# ns at ss, for the step from estimate to extraction on the new nets
+set eco_setup_window 0.5             ;# ns at ss: endpoints whose estimate is taken back to the extraction
+set eco_setup_uncertainty 0.36       ;# ns, the SDC's setup uncertainty, which a pin's own replaces
 
 # Clock buffers and inverters, delay cells and buf_1 are kept out of the
 # slew and setup repair. In the first trial on r08, repair_design put

@@ -666,6 +666,40 @@ Runs r20 and r21 and a read of r18's final database found the faults below.
        at 0 in both rounds.
      - run r23c-eco2 (runs/r23c_eco2.rst); the whole ECO stage of
        00e73c6 is not yet run
+   * - DR41
+     - The ECO's setup repair is blind where it matters. repair_timing
+       estimates every net from placement, and on r26's final database,
+       with the test controls at 0, that estimate reads the 58 endpoints
+       within 0.5 ns of the extraction 0.2 to 1.8 ns better: +0.637 ns
+       against +0.054 ns at ``u_sequencer.class_address_reg[3]``, the
+       endpoint that r23c-eco2 missed at sign-off. The repair at a
+       0.1 ns margin printed RSZ-0098 (no setup violations) in the ECO of
+       c64ed81, and the same would hold for its second round.
+     - major
+     - Commit 881a144 reads the extraction's slack at each endpoint
+       within 0.5 ns before the estimate takes over, and gives each of
+       their clock pins, while setup is repaired, a setup uncertainty
+       that takes the estimate's gain back (the SDC's 0.36 ns added,
+       since a pin's uncertainty replaces the clock's), in both rounds.
+       The stage fails if the worst endpoint then reads other than its
+       extracted slack. Tried on r26 by a script outside the project:
+       the repair then saw the 2 endpoints under 0.1 ns and resized one
+       cell, and a wrong uncertainty failed the check. The closing
+       rounds of the base repair on the same estimate and are not
+       changed, since the base is signed off.
+     - runs/r26_eco.rst; the whole ECO stage of 881a144 is not yet run
+   * - DR42
+     - The ECO's detailed route spends most of the stage in its last
+       iterations, on one thread: in the ECO of c64ed81 the search after
+       the antenna diodes stayed at 3 violations from its 27th iteration
+       to its 42nd, at up to 5 minutes an iteration, and the first
+       search took 78 minutes to reach 0 at its 27th.
+     - major
+     - Commit dc7a30f stops the router at 24 iterations and routes the
+       nets of the violations left again from their guides, up to twice.
+       Where the violations lie is not known yet: the stage writes the
+       router's report only at the end of each search.
+     - runs/r26_eco.rst
 
 Results so far
 --------------
@@ -723,3 +757,7 @@ Results so far
   gives SIGNOFF PASS with 28 groups and every own check passes, so the
   base revision is signed off on a database that rebuilds from the
   commit. DR19 stays open on the same grounds as for r23c.
+- The ECO on r26 (runs/r26_eco.rst) is not yet run to its end: the try
+  of c64ed81 was stopped in its router (DR42), and its setup repair read
+  no violation on estimates that hide the worst paths (DR41). The
+  automotive revision is not signed off.

@@ -58,14 +58,20 @@ The block's insertion delay is large, and the SoC tree must account for
 it. In the timing models the clock pins carry it as
 ``min_clock_tree_path`` and ``max_clock_tree_path``, and a tree builder
 that reads these as the pin's latency balances the block against its
-neighbours. Run r08:
+neighbours. In the base revision's models, written by ``make handoff``
+from r26's final database:
 
 ========  ================  ================  ================
 clock     ss                tt                ff
 ========  ================  ================  ================
-clk       4.72 to 5.80 ns   2.63 to 3.29 ns   1.72 to 2.14 ns
-reg_clk   0.86 to 0.87 ns   0.49 to 0.50 ns   0.33 to 0.34 ns
+clk       8.72 to 9.28 ns   4.82 to 5.20 ns   3.17 to 3.44 ns
+reg_clk   1.05 to 1.10 ns   0.60 to 0.64 ns   0.40 to 0.43 ns
 ========  ================  ================  ================
+
+The ECO keeps the clock tree (it is a frozen item of its sign-off), so its
+models differ from these only by the wires of changed cells near the clock
+pins. On run r08 the clk figures were 4.72 to 5.80 ns at ss; the tree has
+grown later since (design review DR23).
 
 Resets
 ------
@@ -113,8 +119,9 @@ of the period. For an input it runs from the launching edge to the pin, and
 for an output from the pin to the capturing edge. The ``-min`` delay is 0
 throughout. Every input is taken as driven by a
 sky130_fd_sc_hd__buf_4 and every output as loaded by 20 fF. The mean
-arrivals that the budgets count from on run r23c (the hand-off SDC's
-first comment lines):
+arrivals that the budgets count from on run r26, whose database is
+r23c's (the first comment lines of the hand-off SDC that ``make handoff``
+wrote from it):
 
 ========  =========  =========  =========  ==================================
 clock     ss         tt         ff         reference register
@@ -182,11 +189,9 @@ figure                     value                           run
 power at tt, workload run  168.7 mW, an estimate           r23c
 SRAMs in the power         106.3 mW, an estimate           r23c
 clock network in it        31.5 mW                         r23c
-static IR drop             1.07% (19.2 mV)                 r23c
+static IR drop             1.07% (19.2 mV), the worse      r23c
+                           of VPWR and VGND
 power, automotive ECO      169.0 mW, an estimate           r23c-eco2
-static IR drop             1.16% on VPWR and on VGND       r08
-worst drop                 20.9 mV, beside the high        r08
-                           classifier SRAM
 =========================  ==============================  =====
 
 The block's target is 3% per rail. Our figure takes the feed points as
@@ -210,10 +215,12 @@ of them. The latest automotive revision, made from r23c's database
 2.42% of the cells, has no pin over its 1.0 ns transition limit and meets
 hold at every corner with 0.06 ns of uncertainty (+0.021 ns at ff), but
 misses setup at ss by 0.005 ns on one endpoint, so it is not signed off.
-The hand-off views of both revisions were last written from r23c and its
-first ECO (runs/r23c_eco.rst) by ``make handoff``, and ``make
-check-views`` passes its 16 checks on each; they are to be written again
-from the signed-off ECO.
+The base revision's views were written again by ``make handoff`` from
+r26's final database (the ECO step of the target skipped with ``-o``), and
+the view check passes its 16 checks on them. The automotive revision's
+views were last written from r23c's first ECO (runs/r23c_eco.rst), where
+the same check passed; they are to be written again from the signed-off
+ECO.
 
 Views
 -----

@@ -105,9 +105,14 @@ proc extracted_setup {window} {
 }
 
 # Sets the uncertainties on the placement estimate, checks that the
-# endpoint with the least slack reads its extracted slack again, and
-# returns the clock pins and the largest gain taken back
-proc compensate_estimate {extracted} {
+# endpoint with the least slack reads its extracted slack again, reads the
+# extraction (spefs: corner and file) back in, and returns the clock pins
+# and the largest gain taken back. The extraction goes back in because
+# the slew repair works on what is in force: on the estimate, the first try
+# of this procedure's round 1 saw far fewer slew violations than the
+# extraction holds, and inserted 209 buffers where the stage of c64ed81
+# inserted 464.
+proc compensate_estimate {extracted spefs} {
     global eco_setup_uncertainty
     if {![dict size $extracted]} { return [list {} 0.0] }
     estimate_parasitics -placement
@@ -137,6 +142,7 @@ proc compensate_estimate {extracted} {
             error [format "compensated estimate at %s reads %.3f ns, the extraction %.3f ns" $pin $reading $slack]
         }
     }
+    foreach {corner spef} $spefs { read_spef -corner $corner $spef }
     return [list $pins $largest]
 }
 
@@ -148,7 +154,8 @@ proc repair_setup {margin pins} {
 }
 set extracted [extracted_setup $eco_setup_window]
 start_incremental_repair
-lassign [compensate_estimate $extracted] compensated largest_gain
+lassign [compensate_estimate $extracted [list ss $parasitics/$corner_setup.spef ff $parasitics/$corner_hold.spef]] \
+    compensated largest_gain
 note [format "setup: %d endpoints within %.1f ns of the extraction, %d clock pins compensated, largest gain %.3f ns" \
     [dict size $extracted] $eco_setup_window [llength $compensated] $largest_gain]
 foreach master $eco_repair_dont_use { set_dont_use [get_lib_cells */$master] }
@@ -266,7 +273,8 @@ puts $round1
 lassign [snapshot] cells_round1 nets_round1
 set extracted [extracted_setup $eco_setup_window]
 start_incremental_repair
-lassign [compensate_estimate $extracted] compensated largest_gain
+lassign [compensate_estimate $extracted [list ss $build/eco_round1.ss.spef ff $build/eco_round1.ff.spef]] \
+    compensated largest_gain
 note [format "setup, round 2: %d endpoints within %.1f ns of the extraction, %d clock pins compensated, largest gain %.3f ns" \
     [dict size $extracted] $eco_setup_window [llength $compensated] $largest_gain]
 set_max_transition [expr {$eco_max_transition * (1.0 - $eco_round2_margin / 100.0)}] [current_design]

@@ -364,6 +364,36 @@ of r05.
      - 0
      - 0
      - 763,705
+   * - r26-eco-a
+     - c64ed81
+     - automotive ECO on r26; stopped in its router after the antenna diodes, at 3 violations from iteration 27 to 42
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - r26-eco-b
+     - dc7a30f
+     - automotive ECO on r26, router stopped at 24 iterations with retries; ended its first route with one met1 short that two reroutes did not mend; stopped in the antenna round
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - r26-eco-c
+     - 18a25e9
+     - automotive ECO on r26, setup repaired on the extraction's slack; stopped in its first detailed route
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
 
 Run r05 is the first that the committed flow takes to a GDS, and the first
 whole sign-off run. Its cell count and area leave out taps, fill and the
@@ -445,7 +475,7 @@ check on the test controls in the flow). Its WNS, TNS, hold and cells are
 the flow's at global route. The first detailed route converged after 33
 passes, all late violations in one spot at the south-west corner of the
 north row's classifier SRAM; its first antenna round was still rerouting
-(184 violations after 15 passes) when the session ended, so r17 has no
+(184 violations after 15 passes) when the run was stopped, so r17 has no
 routed database. The worst path from the tree on is the integral's low
 half, a maj3 ripple that ABC's mapper makes (DR25, runs/r17_route.rst).
 
@@ -514,3 +544,8 @@ r23's and r23c's, so its figures are r23c's; its own checks pass
 r23c's final database, which is r26's; electrical closes at the ECO's
 1.0 ns, and setup misses by 5 ps at ss on one endpoint
 (runs/r23c_eco2.rst).
+r26-eco-a, -b and -c are ECO stages on r26's database (runs/r26_eco.rst),
+none run to its end, so they have no figures: -a stayed in its router on 3 violations (DR42), -b ended its
+router with one met1 short that two reroutes of its nets from the same
+guides did not mend, and -c is the first with its setup repair on the
+extraction's slack (DR41).

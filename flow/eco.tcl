@@ -216,24 +216,67 @@ proc violation_nets {path} {
     return [dict values $nets]
 }
 
+# The boxes of the violations in the router's report, in database units
+proc violation_boxes {path} {
+    set units [[ord::get_db_block] getDbUnitsPerMicron]
+    set boxes {}
+    set source [open $path]
+    foreach line [split [read $source] \n] {
+        if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x1 y1 x2 y2]} {
+            lappend boxes [lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * $units)}}]
+        }
+    }
+    close $source
+    if {![llength $boxes]} { error "the router's report $path gives no violation box" }
+    return $boxes
+}
+
+# The signal nets with a guide over one of the boxes
+proc nets_guided_over {boxes} {
+    set nets {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} continue
+        foreach guide [$net getGuides] {
+            set box [$guide getBox]
+            foreach corners $boxes {
+                lassign $corners x1 y1 x2 y2
+                if {[$box xMin] <= $x2 && [$box xMax] >= $x1 && [$box yMin] <= $y2 && [$box yMax] >= $y1} {
+                    dict set nets [$net getName] $net
+                    break
+                }
+            }
+            if {[dict exists $nets [$net getName]]} break
+        }
+    }
+    return [dict values $nets]
+}
+
 # Detailed route up to eco_route_iterations; then the wires come off the
 # nets of each violation left, and the router takes them again from their
-# guides
+# guides. In the ECO of dc7a30f on r26 that gave the same met1 short
+# between two passing nets twice, so from the second retry on the wires
+# also come off every net with a guide over a violation.
 proc route_and_retry {} {
     global reports eco_route_iterations eco_reroute_rounds
-    detailed_route -output_drc $reports/fde_eco.drc.rpt -droute_end_iter $eco_route_iterations -verbose 1
+    set report $reports/fde_eco.drc.rpt
+    detailed_route -output_drc $report -droute_end_iter $eco_route_iterations -verbose 1
     set tries 0
     while {[detailed_route_num_drvs] > 0 && $tries < $eco_reroute_rounds} {
-        set nets [violation_nets $reports/fde_eco.drc.rpt]
-        if {![llength $nets]} {
+        set nets {}
+        foreach net [violation_nets $report] { dict set nets [$net getName] $net }
+        set named [dict keys $nets]
+        if {![llength $named]} {
             note "router: [detailed_route_num_drvs] violations name no signal net"
             break
         }
-        foreach net $nets {
+        if {$tries > 0} {
+            foreach net [nets_guided_over [violation_boxes $report]] { dict set nets [$net getName] $net }
+        }
+        dict for {name net} $nets {
             if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
         }
-        note "router: [detailed_route_num_drvs] violations left, [llength $nets] nets routed again: [join [lmap net $nets {$net getName}] { }]"
-        detailed_route -output_drc $reports/fde_eco.drc.rpt -droute_end_iter $eco_route_iterations -verbose 1
+        note "router: [detailed_route_num_drvs] violations left on [join $named { }]; [dict size $nets] nets routed again"
+        detailed_route -output_drc $report -droute_end_iter $eco_route_iterations -verbose 1
         incr tries
     }
 }

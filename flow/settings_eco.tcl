@@ -4,9 +4,10 @@ set eco_threads 8                    ;# OpenROAD and the detailed router
 # the 24th iteration on, and spent about 3.5 minutes on each further one.
 # The router stops at eco_route_iterations; the nets of what is left lose
 # their wires and are routed again from their guides, up to
-# eco_reroute_rounds times.
+# eco_reroute_rounds times; from the second time on, with every net whose
+# guides cover a violation.
 set eco_route_iterations 24
-set eco_reroute_rounds 2
+set eco_reroute_rounds 3
 set sdc_eco_func constraints/fde_eco_func.sdc
 set sdc_eco_shift constraints/fde_eco_shift.sdc
 # Hold is repaired to 0.02 ns on top of the ECO's 0.06 ns uncertainty. The

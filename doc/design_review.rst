@@ -697,8 +697,11 @@ Runs r20 and r21 and a read of r18's final database found the faults below.
      - major
      - Commit dc7a30f stops the router at 24 iterations and routes the
        nets of the violations left again from their guides, up to twice.
-       Where the violations lie is not known yet: the stage writes the
-       router's report only at the end of each search.
+       In the ECO of dc7a30f on r26 one met1 short between two passing
+       nets stayed through both reroutes of the two nets, so commit
+       de30531 also takes off, from the second retry on, the wires of every
+       net with a guide over a violation (tried on r26's database with
+       that report, not in a stage).
      - runs/r26_eco.rst
 
 Results so far

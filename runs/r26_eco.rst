@@ -75,9 +75,11 @@ which the router's report gives as::
 Neither net has a pin there in the base (``_04859_`` runs from _28398_ to
 gain1963, ``net2741`` from gain2741 to gain2740), and no cell but fill
 stands within 3 um of it in the base, so the short lies where their
-guides cross. Routing them again from the same guides does not mend it;
-the retry needs new guides for them, or their neighbours' wires taken off
-as well. That is not written yet.
+guides cross. Routing them again from the same guides does not mend it.
+Commit de30531 takes off, from the second retry on, the wires of
+every net with a guide over a violation as well, and routes them all
+again; tried only on r26's database with this report (it finds the two
+nets and 44 nets with a guide over the box), not in a stage.
 
 After the retries, the antenna check found nets over the ratio and the
 repair inserted 193 diodes; the router's next search had 93 violations at

@@ -290,13 +290,13 @@ review-checks-bad:
 
 # The automotive revision follows the base, since it starts from the
 # base's final database and the parasitics of its sign-off run.
-# SIGNOFF_FLAGS passes --record or --release to both sign-off runs.
+# SIGNOFF_FLAGS passes --record or --release to both sign-off runs. The
+# base's own checks read only the base's database and run beside the ECO.
 SIGNOFF_FLAGS ?=
 signoff: gds
 	@failed=0; \
 	signoff run signoff/fde.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || failed=1; \
-	$(MAKE) own-checks-final || failed=1; \
-	$(MAKE) signoff-eco || failed=1; \
+	$(MAKE) -k -j2 own-checks-final signoff-eco || failed=1; \
 	exit $$failed
 
 .PHONY: signoff-eco

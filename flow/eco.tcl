@@ -191,6 +191,22 @@ set moved [dict size $moved]
 puts "eco: $added cells added, $resized resized, $moved moved; $rewired nets lose their wires, $rewired_moved of them only for a moved cell"
 global_route -end_incremental -congestion_report_file $reports/fde_eco.congestion.rpt
 
+# FULL REROUTE
+# With eco_reroute_all, every signal net with a guide loses its wires after
+# the incremental global route, and the router takes the whole block from
+# the guides, as the base's route stage did. Clock nets keep theirs, since
+# the tree is frozen. See settings_eco.tcl for the cause.
+set rerouted_all 0
+if {$eco_reroute_all} {
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {CLOCK POWER GROUND}} continue
+        if {![llength [$net getGuides]] || [$net getWire] eq "NULL"} continue
+        odb::dbWire_destroy [$net getWire]
+        incr rerouted_all
+    }
+    note "router: $rerouted_all signal nets lose their wires and are routed again from their guides"
+}
+
 # DETAILED ROUTE AND ANTENNAS
 # As in the base's repair round, a stop of the antenna repair ends the
 # loop and stands in the summary. Returns the antenna rounds, the stop's
@@ -378,6 +394,7 @@ puts $report "fill taken out   $fill_removed"
 puts $report "drivers upsized  [llength [lsort -unique $upsized]]"
 puts $report "buffers for slew $buffered"
 puts $report "nets rewired     $rewired ($rewired_moved for moved cells only)"
+puts $report "nets rerouted    $rerouted_all from their guides, every signal net (eco_reroute_all $eco_reroute_all)"
 puts $report "antenna rounds   $rounds"
 puts $report $round1
 puts $report "round 2          $added2 cells added, $resized2 resized, $moved2 moved, [expr {$rewired2_pins + $rewired2_moved}] nets rewired, [llength [lsort -unique $upsized2]] drivers upsized, $buffered2 buffers for slew, $rounds2 antenna rounds"

@@ -8,6 +8,17 @@ set eco_threads 8                    ;# OpenROAD and the detailed router
 # guides cover a violation.
 set eco_route_iterations 24
 set eco_reroute_rounds 3
+# The ECO of de30531 on r26 reached 130 violations at the 14th iteration,
+# each iteration taking 7 minutes on one worker. A route of the same
+# database stopped at the 6th iteration had 167 of its 256 violations in
+# one 50 um box at the south-west corner of u_classifiers.u_low, where
+# the channel meets the gap west of the classifier column; the met1 short
+# of the ECO of dc7a30f stood there too. Only 6 cells were added there:
+# the rerouted nets cross the corner, where the unchanged nets keep the
+# base's wires. In the first round every signal net with a guide is
+# therefore routed again, as in the base's route stage (57 minutes on
+# 8 threads in r26); clock nets keep their wires.
+set eco_reroute_all 1
 set sdc_eco_func constraints/fde_eco_func.sdc
 set sdc_eco_shift constraints/fde_eco_shift.sdc
 # Hold is repaired to 0.02 ns on top of the ECO's 0.06 ns uncertainty. The

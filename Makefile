@@ -119,14 +119,19 @@ gds: finish
 
 ECO := $(BUILD)/eco
 ECO_PARASITICS ?= build/signoff/fde/parasitics
-ECO_INPUTS = flow/eco.tcl flow/settings_eco.tcl flow/rounds.tcl flow/calibrated_rc.tcl $(BACK) \
-    constraints/fde_eco_func.sdc $(SDC) $(BUILD)/final.odb \
-    $(BUILD)/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib \
+ECO_SCRIPTS = flow/eco_procs.tcl flow/settings_eco.tcl flow/rounds.tcl flow/calibrated_rc.tcl $(BACK) \
+    constraints/fde_eco_func.sdc $(SDC) $(BUILD)/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+ECO_INPUTS = flow/eco.tcl $(ECO_SCRIPTS) $(BUILD)/final.odb \
     $(ECO_PARASITICS)/ss_100C_1v60.spef $(ECO_PARASITICS)/ff_n40C_1v95.spef
 
+# Two stages: the first round routes the repaired base, the second goes on
+# from its database, so that a change to the second does not route the
+# first again
 eco:
-	@$(STAGE) eco $(ECO)/fde_eco.odb "$(ECO_INPUTS)" \
+	@$(STAGE) eco_round1 $(ECO)/fde_eco_round1.odb "$(ECO_INPUTS)" \
 	    env ECO_PARASITICS=$(ECO_PARASITICS) $(OPENROAD) flow/eco.tcl
+	@$(STAGE) eco $(ECO)/fde_eco.odb "flow/eco_round2.tcl $(ECO_SCRIPTS) $(BUILD)/eco_round1.stamp" \
+	    $(OPENROAD) flow/eco_round2.tcl
 	@$(STAGE) eco_gds $(ECO)/fde_eco.gds "flow/stream_gds.py $(BUILD)/eco.stamp" \
 	    $(KLAYOUT_PYTHON) flow/stream_gds.py $(ECO)/fde_eco.def $(ECO)/fde_eco.gds $(ECO)/reports/fde_eco.png
 	@cat $(ECO)/reports/fde_eco.summary.rpt

@@ -15,10 +15,15 @@ set eco_reroute_rounds 3
 # the channel meets the gap west of the classifier column; the met1 short
 # of the ECO of dc7a30f stood there too. Only 6 cells were added there:
 # the rerouted nets cross the corner, where the unchanged nets keep the
-# base's wires. In the first round every signal net with a guide is
-# therefore routed again, as in the base's route stage (57 minutes on
-# 8 threads in r26); clock nets keep their wires.
-set eco_reroute_all 1
+# base's wires. With eco_reroute_all, every signal net with a guide is
+# routed again in the first round; clock nets keep their wires. Tried at
+# 41f279c on r26: the first route went from 71,314 violations to none in
+# about 40 minutes, but the antenna check then found 214 violations (the
+# incremental route of de30531: 11), the repair inserted 341 diodes, and
+# the router's next search was at 169 violations after 7 iterations when
+# the try was stopped. The incremental route of de30531 did end its
+# first round, after 2 h 16 min, so the full reroute stays off.
+set eco_reroute_all 0
 set sdc_eco_func constraints/fde_eco_func.sdc
 set sdc_eco_shift constraints/fde_eco_shift.sdc
 # Hold is repaired to 0.02 ns on top of the ECO's 0.06 ns uncertainty. The

@@ -686,8 +686,13 @@ Runs r20 and r21 and a read of r18's final database found the faults below.
        the repair then saw the 2 endpoints under 0.1 ns and resized one
        cell, and a wrong uncertainty failed the check. The closing
        rounds of the base repair on the same estimate and are not
-       changed, since the base is signed off.
-     - runs/r26_eco.rst; the whole ECO stage of 881a144 is not yet run
+       changed, since the base is signed off. In round 2 the ECO of
+       de30531 stopped with EST-0104 where the pins were mended after
+       this step, so commit e0a3407 mends them first. Try r26-eco-d2
+       (round 1 of de30531, round 2 of e0a3407) reads +0.441 ns of
+       setup slack at ss in its sign-off run, against -0.005 ns in
+       r23c-eco2.
+     - runs/r26_eco.rst, tries d and d2
    * - DR42
      - The ECO's detailed route spends most of the stage in its last
        iterations, on one thread: in the ECO of c64ed81 the search after
@@ -701,8 +706,16 @@ Runs r20 and r21 and a read of r18's final database found the faults below.
        nets stayed through both reroutes of the two nets, so commit
        de30531 also takes off, from the second retry on, the wires of every
        net with a guide over a violation (tried on r26's database with
-       that report, not in a stage).
-     - runs/r26_eco.rst
+       that report, not in a stage). The ECO of de30531 on r26 routed to
+       0 violations at its 23rd iteration without a retry; 167 of 256
+       violations of its 6th iteration lay in one 50 um box at the
+       south-west corner of ``u_classifiers.u_low``, where the ECO's
+       rerouted nets cross the base's wires. Routing every signal net
+       again (41f279c) cleared the first route in 40 minutes but left
+       214 antenna violations, and stays off. Commit e0a3407 makes the
+       second round a stage of its own, so that it can be run again
+       without the 2 h 16 min of the first.
+     - runs/r26_eco.rst, tries d and e
 
 Results so far
 --------------
@@ -760,7 +773,8 @@ Results so far
   gives SIGNOFF PASS with 28 groups and every own check passes, so the
   base revision is signed off on a database that rebuilds from the
   commit. DR19 stays open on the same grounds as for r23c.
-- The ECO on r26 (runs/r26_eco.rst) is not yet run to its end: the try
-  of c64ed81 was stopped in its router (DR42), and its setup repair read
-  no violation on estimates that hide the worst paths (DR41). The
-  automotive revision is not signed off.
+- The ECO on r26 (runs/r26_eco.rst): try d2, round 1 of de30531 and
+  round 2 of e0a3407 run by hand on its database, passes every check of
+  its sign-off run (SIGNOFF PASS), with setup at +0.441 ns at ss
+  and a changed share of 2.36%. ``make eco`` of e0a3407 (run r26-eco-f)
+  is to give the same database under make.

@@ -70,7 +70,12 @@ reg_clk   1.05 to 1.10 ns   0.60 to 0.64 ns   0.40 to 0.43 ns
 
 The ECO keeps the clock tree (it is a frozen item of its sign-off), so its
 models differ from these only by the wires of changed cells near the clock
-pins. On run r08 the clk figures were 4.72 to 5.80 ns at ss; the tree has
+pins. In the automotive models written by ``make handoff`` from try
+r26-eco-d2's database (runs/r26_eco.rst), clk runs from 8.72 to 9.29 ns
+at ss, 4.82 to 5.20 ns at tt and 3.17 to 3.45 ns at ff, and reg_clk as in
+the base; the mean arrivals that the port budgets count from are ss
+9.045, tt 5.025 and ff 3.317 ns for clk (base 9.045, 5.023 and 3.316) and
+the base's for reg_clk. On run r08 the clk figures were 4.72 to 5.80 ns at ss; the tree has
 grown later since (design review DR23).
 
 Resets
@@ -191,7 +196,7 @@ SRAMs in the power         106.3 mW, an estimate           r23c
 clock network in it        31.5 mW                         r23c
 static IR drop             1.07% (19.2 mV), the worse      r23c
                            of VPWR and VGND
-power, automotive ECO      169.0 mW, an estimate           r23c-eco2
+power, automotive ECO      169.0 mW, an estimate           r26-eco-d2
 =========================  ==============================  =====
 
 The block's target is 3% per rail. Our figure takes the feed points as
@@ -210,17 +215,27 @@ Two revisions are handed off.
   written from those SDCs.
 
 Both revisions have the cell name ``fde``, so an SoC takes the views of one
-of them. The latest automotive revision, made from r23c's database
-(r26's) by the ECO stage of commit 0dfa16a (runs/r23c_eco2.rst), changes
-2.42% of the cells, has no pin over its 1.0 ns transition limit and meets
-hold at every corner with 0.06 ns of uncertainty (+0.021 ns at ff), but
-misses setup at ss by 0.005 ns on one endpoint, so it is not signed off.
-The base revision's views were written again by ``make handoff`` from
-r26's final database (the ECO step of the target skipped with ``-o``), and
-the view check passes its 16 checks on them. The automotive revision's
-views were last written from r23c's first ECO (runs/r23c_eco.rst), where
-the same check passed; they are to be written again from the signed-off
-ECO.
+of them. The automotive revision of try r26-eco-d2 (runs/r26_eco.rst),
+made from r26's database by the first round of commit de30531 and the
+second round of commit e0a3407, changes 2.36% of the base's cells (1,334:
+33 hold buffers, 532 slew and setup buffers, 173 antenna diodes, 596
+resized, no unchanged cell moved), has no pin over its 1.0 ns
+transition limit, meets hold at every corner with 0.06 ns of uncertainty
+(+0.021 ns at ff) and setup at ss by +0.441 ns. Its clock skew is 0.588 ns
+at ss and 0.291 ns at ff, and its hold cells take 1.61% of the cell area.
+Its database was not yet built under ``make eco`` when these figures were
+read (run r26-eco-f is that build).
+
+The ECO takes out the base's fill and fills again with plain fill cells
+only, so that no new decap cell stands beside an and2_0 (npc.2). The
+automotive revision therefore has none of the base's 286,344 decap cells
+(counted in the two supply netlists of ``make handoff``). Static IR drop
+does not see this; supply noise on the SoC's side should take the
+automotive revision as without on-block decoupling.
+
+``make handoff`` wrote the views of both revisions from r26's final
+database and from r26-eco-d2's, and the view check passed its 16 checks on
+each; ``check-views-bad`` rejected its 4 bad inputs.
 
 Views
 -----

@@ -394,6 +394,36 @@ of r05.
      - \-
      - \-
      - \-
+   * - r26-eco-d
+     - de30531
+     - automotive ECO on r26; round 1 routed to 0 violations and written (2 h 16 min); round 2 stopped with EST-0104
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - r26-eco-e
+     - 41f279c
+     - automotive ECO on r26, every signal net routed again in round 1: first route clean in 40 minutes, 214 antenna violations; stopped in the antenna round
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - r26-eco-d2
+     - e0a3407
+     - round 2 of e0a3407 by hand on r26-eco-d's round-1 database; GDS; whole sign-off, recorded: SIGNOFF PASS
+     - 57,377
+     - +0.441
+     - 0
+     - +0.021
+     - \-
+     - 0
+     - 763,023
 
 Run r05 is the first that the committed flow takes to a GDS, and the first
 whole sign-off run. Its cell count and area leave out taps, fill and the
@@ -548,4 +578,8 @@ r26-eco-a, -b and -c are ECO stages on r26's database (runs/r26_eco.rst),
 none run to its end, so they have no figures: -a stayed in its router on 3 violations (DR42), -b ended its
 router with one met1 short that two reroutes of its nets from the same
 guides did not mend, and -c is the first with its setup repair on the
-extraction's slack (DR41).
+extraction's slack (DR41). -d ran round 1 to its end and stopped in round
+2 (EST-0104), -e routed every signal net again and was stopped in its
+antenna round, and -d2 is -d's round-1 database through the second round
+of e0a3407, run by hand: the first automotive database that passes its
+sign-off. Its cells are the sign-off's placed cells.

@@ -777,4 +777,5 @@ Results so far
   round 2 of e0a3407 run by hand on its database, passes every check of
   its sign-off run (SIGNOFF PASS), with setup at +0.441 ns at ss
   and a changed share of 2.36%. ``make eco`` of e0a3407 (run r26-eco-f)
-  is to give the same database under make.
+  gives the same database byte for byte, so the automotive revision is
+  signed off on a database that rebuilds from the commit.

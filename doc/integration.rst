@@ -223,8 +223,8 @@ resized, no unchanged cell moved), has no pin over its 1.0 ns
 transition limit, meets hold at every corner with 0.06 ns of uncertainty
 (+0.021 ns at ff) and setup at ss by +0.441 ns. Its clock skew is 0.588 ns
 at ss and 0.291 ns at ff, and its hold cells take 1.61% of the cell area.
-Its database was not yet built under ``make eco`` when these figures were
-read (run r26-eco-f is that build).
+``make eco`` of commit e0a3407 (run r26-eco-f) builds the same database
+byte for byte.
 
 The ECO takes out the base's fill and fills again with plain fill cells
 only, so that no new decap cell stands beside an and2_0 (npc.2). The

@@ -287,7 +287,19 @@ no stamp for it, so it is not yet the database that ``make eco`` builds
 at e0a3407. Run r26-eco-f is that build: ``make eco`` of e0a3407 on a
 fresh copy of r26's build folder, started at 20:02.
 
-When this record was committed, run r26-eco-f had made the same round-1
-repairs as try d, line for line (``eco: 554 cells added, 585 resized, 150
-moved; 1407 nets lose their wires``), and its router had gone through
-the same counts of violations as try d's up to its antenna round.
+Run r26-eco-f: ``make eco`` of e0a3407
+--------------------------------------
+
+``make eco`` of e0a3407 on a fresh copy of r26's build folder, 8 threads,
+started at 20:02 beside try d2's sign-off runs::
+
+   eco_round1: done in 8015 s
+   eco: done in 474 s
+
+Its round 1 made the same repairs as try d, line for line, and its router
+went through the same counts of violations. Its ``fde_eco_round1.odb``
+equals try d's byte for byte, and its ``fde_eco.odb``, ``fde_eco.def`` and
+``fde_eco.v`` equal try d2's byte for byte, as do both SPEFs but for their
+``*DATE`` lines (``cmp`` and ``diff``). So the database that passes the
+sign-off above is the one that ``make eco`` builds at e0a3407; its sign-off
+was not run again on this folder.

@@ -424,6 +424,16 @@ of r05.
      - \-
      - 0
      - 763,023
+   * - r26-eco-f
+     - e0a3407
+     - ``make eco`` on r26's build folder; databases, DEF, netlist and SPEFs byte for byte r26-eco-d2's
+     - 57,377
+     - +0.441
+     - 0
+     - +0.021
+     - \-
+     - 0
+     - 763,023
 
 Run r05 is the first that the committed flow takes to a GDS, and the first
 whole sign-off run. Its cell count and area leave out taps, fill and the
@@ -582,4 +592,6 @@ extraction's slack (DR41). -d ran round 1 to its end and stopped in round
 2 (EST-0104), -e routed every signal net again and was stopped in its
 antenna round, and -d2 is -d's round-1 database through the second round
 of e0a3407, run by hand: the first automotive database that passes its
-sign-off. Its cells are the sign-off's placed cells.
+sign-off. Its cells are the sign-off's placed cells. -f is ``make eco``
+of e0a3407 and gives -d2's database byte for byte, so it carries -d2's
+figures.

@@ -300,6 +300,9 @@ Its round 1 made the same repairs as try d, line for line, and its router
 went through the same counts of violations. Its ``fde_eco_round1.odb``
 equals try d's byte for byte, and its ``fde_eco.odb``, ``fde_eco.def`` and
 ``fde_eco.v`` equal try d2's byte for byte, as do both SPEFs but for their
-``*DATE`` lines (``cmp`` and ``diff``). So the database that passes the
+``*DATE`` lines (``cmp`` and ``diff``). The two GDS files have the same
+size and differ in 2,382 bytes (``cmp -l``); the first of them that were
+read lie in the date fields of the library and structure records, and
+the rest were not read. So the database that passes the
 sign-off above is the one that ``make eco`` builds at e0a3407; its sign-off
 was not run again on this folder.

@@ -32,24 +32,29 @@ reg_ack            out  1      reg_clk    acknowledge level
 reg_rdata          out  32     reg_clk    read data, valid while reg_ack is high
 test_mode          in   1      static     1 in test: gates open, reset synchronizers bypassed
 scan_en            in   1      static     1 while shifting
-scan_in            in   8      clk        scan chain inputs
-scan_out           out  8      clk        scan chain outputs
+scan_in[6:0]       in   7      clk        inputs of scan chains 0 to 6
+scan_in[7]         in   1      reg_clk    input of scan chain 7
+scan_out[6:0]      out  7      clk        outputs of scan chains 0 to 6
+scan_out[7]        out  1      reg_clk    output of scan chain 7
 =================  ===  =====  =========  =============================================
 
 The pixel stream's pins are on the north edge, all others on the south edge.
 Port budgets count from the mean clock arrival at the block's registers:
 
-=====================================  ==========  =========
-ports                                  direction   budget
-=====================================  ==========  =========
-pix_valid, pix_data, pix_first,        in          4.8 ns
+=====================================  ==========  ===========  =========
+ports                                  direction   func         shift
+=====================================  ==========  ===========  =========
+pix_valid, pix_data, pix_first,        in          4.8 ns       4.8 ns
 pix_last, det_ready
-pix_ready, det_valid, det_data         out         5.4 ns
-reg_req, reg_write, reg_addr,          in          20 ns
+pix_ready, det_valid, det_data         out         5.4 ns       5.4 ns
+reg_req, reg_write, reg_addr,          in          20 ns        20 ns
 reg_wdata
-reg_ack, reg_rdata                     out         20 ns
-scan_in, scan_out (shift mode)         in, out     10 ns
-=====================================  ==========  =========
+reg_ack, reg_rdata                     out         20 ns        20 ns
+scan_in                                in          4.8 ns       10 ns
+scan_out                               out         5.4 ns       10 ns
+=====================================  ==========  ===========  =========
+
+Bits 0 to 6 of the scan ports count from ``clk``, bit 7 from ``reg_clk``.
 
 Every input is driven by a sky130_fd_sc_hd__buf_4 and every output drives
 20 fF.
@@ -82,7 +87,11 @@ between tiles without ``pix_first`` are accepted and dropped, and set
 ``STATUS.FRAMING``.
 
 ``pix_ready`` is low during a core reset, while the band is full, and from
-the tile's last pixel beat until its last window row has retired.
+the tile's last pixel beat until its last window row has retired and its
+detections are in the FIFO. It is high at all other times, apart from 4
+cycles after the last beat of a tile whose evaluation has ended or never
+started, while the generator's pipeline empties (2 cycles after a header
+with a row count of 0).
 
 Detection stream
 ----------------
@@ -114,10 +123,17 @@ The port is a four-phase handshake on ``reg_clk``:
 #. The engine drops ``reg_ack``. The CPU raises the next request only after
    that.
 
+``reg_ack`` rises within 8 ``reg_clk`` cycles of the first edge that samples
+``reg_req`` high, and within 11 when synchronizers resolve late, at the
+periods of 12 ns (``clk``) and 40 ns (``reg_clk``) and with no reset in
+between. After a core reset it rises within 7 ``reg_clk`` cycles of the end
+of the core's 16-cycle hold-off.
+
 Registers
 ---------
 
 Addresses are word addresses. Unmapped addresses read 0 and ignore writes.
+Bits not listed read 0.
 
 =============  ===============  ====  ===================================================
 address        name             kind  content
@@ -137,13 +153,15 @@ address        name             kind  content
 =============  ===============  ====  ===================================================
 
 RW* registers are the cascade. They are written only while
-``STATUS.STOPPED`` is set. Fields beyond those listed read 0.
+``STATUS.STOPPED`` is set.
 
 =========  =======================================================================
 STATUS     meaning
 =========  =======================================================================
-RUNNING    a tile is being evaluated
-STOPPED    detection is not enabled and the sequencer is idle
+RUNNING    set when a tile with windows is taken with ``ENABLE`` and ``LOADED`` set
+           and a stage in the sequence table; cleared when its last group has
+           finished and its detections are in the FIFO, or when the sequencer stops
+STOPPED    ``ENABLE`` and ``LOADED`` are not both set, and the sequencer is idle
 REFUSED    a cascade write was refused since ``CONTROL`` was last written
 FRAMING    the pixel stream broke its framing since ``CONTROL`` was last written
 =========  =======================================================================
@@ -160,17 +178,21 @@ case                                      outcome
 cascade write while a tile is evaluated   refused: acknowledged, not written, ``REFUSED`` set
 classifier read while not stopped         returns 0
 stage or sequence table read              always returns the table's contents
-``ENABLE`` cleared during a tile          the current group finishes, the rest of the tile is
-                                          accepted and dropped, ``STOPPED`` follows
+``ENABLE`` cleared during a tile          the group in progress finishes and emits its
+                                          detections, no further group starts, the rest of
+                                          the tile is accepted and dropped, ``STOPPED``
+                                          follows
 ``ENABLE`` set during a tile              takes effect at the next tile header
 header while the last tile is evaluated   ``pix_ready`` stays low until its last window row
-                                          has retired
+                                          has retired and its detections are in the FIFO
 pixel beat with the band full             ``pix_ready`` low until a window row retires
 detection FIFO full                       the sequencer waits; nothing is dropped
 ``det_ready`` low for long                lanes, band and finally ``pix_ready`` stall
 core reset, access finished by the core   may be acknowledged, with the data read before
                                           the reset
 core reset, access not yet started        performed after the reset, and acknowledged
+core reset, access acknowledged with      performed again if ``reg_req`` is still high when
+``reg_req`` still high                    the hold-off ends
 core reset, access in flight              never performed twice while its read data is
                                           being sampled (16-cycle hold-off after reset)
 register reset, access seen by the core   the core completes it; its acknowledge is dropped
@@ -181,7 +203,8 @@ register reset, ``reg_req`` still high    taken as a new request after the reset
 reset                                     while its synchronizer refills
 other registers during a core reset       acknowledged after the core leaves reset
 write and read of one band word           cannot happen: the generator stays behind the
-                                          oldest row in use
+                                          oldest row in use, and a feature with a cell width
+                                          or height of 0 reads no corner
 generator and lanes on a bank's port 0    generator first, then variance reads, then lanes
 sequencer and CPU on classifier port 0    cannot meet: the CPU reaches it only when stopped
 ========================================  =====================================================

@@ -95,12 +95,13 @@ pixel beat, through port 0. Window row ``y0`` needs tile rows ``y0 - 1`` to
 ``y0 + 19``, and the variance update after it also reads row ``y0 + 20``. The
 generator writes row ``y`` only when ``y <= y0 + 30`` for the oldest window row
 ``y0`` that has not retired, so a row is never overwritten while it can still
-be read. This lets the generator run up to 11 rows ahead. ``pix_ready`` is low
+be read. A window row retires when its last group has finished its last
+stage. This lets the generator run up to 11 rows ahead. ``pix_ready`` is low
 while the next pixel beat would break that rule.
 
 After the last pixel beat of a tile, ``pix_ready`` stays low until the tile's
-last window row has retired, because the next tile's rows start again at slot
-0.
+last window row has retired and its detections are in the FIFO, because the
+next tile's rows start again at slot 0.
 
 Window normalization
 --------------------
@@ -145,7 +146,9 @@ bits     field       meaning
 63:52    right       leaf value otherwise
 =======  ==========  ===================================================
 
-A feature is a grid of ``nx`` by ``ny`` cells with a weight for each cell:
+A feature is a grid of ``nx`` by ``ny`` cells with a weight for each cell.
+A feature with a cell width or height of 0 has the value 0 and reads no
+corner.
 
 ======  =======  ===========================  ==========================
 type    grid     cell weights                 corners
@@ -319,7 +322,22 @@ cycle in which the next group's rows are in the band but it waits for its
 norms or for the variance unit's reads. Cycles spent waiting for band rows to
 be written, for room in the detection FIFO, or with no tile, are not
 counted. Both counters are readable registers, and the workload run of the
-testbench prints the figure.
+testbench prints the figure (9.62 at two lanes in the sign-off run of r26,
+runs/signoff.csv).
+
+The figure depends on the cascade. Each stage boundary adds up to 6 cycles,
+so shorter stages cost more. The workload run is the test case
+``workload``, whose generator is model/make_cases.py:
+
+- six tiles of three pyramid levels, 36 to 64 columns wide and 40 or 42
+  rows tall, with gradients, noise patches, soft blobs and face-like blobs
+- cascade A: a trunk of stages of 3, 4, 8, 12 and 24 classifiers, and
+  branches of 6, 40 and 107 (pose 0), 5, 15, 40 and 94 (pose 1) and 8, 40
+  and 106 (pose 2), about half of the windows dying in the first stage
+- features of the six types drawn at random, tilted for a quarter of the
+  trunk's words, a fifth of pose 0's and three quarters of poses 1 and 2's;
+  in the first three stages every cell covers at least 20 pixels, and two
+  words have no cells
 
 The norms of the next group are computed while the current group runs, in
 one square-root unit for each lane. The variance unit sums the windows of a
@@ -336,14 +354,18 @@ Detection control
 -----------------
 
 Detection runs when ``CONTROL.ENABLE`` and ``CONTROL.LOADED`` are both set.
-A tile is evaluated when both are set as its header is accepted. Otherwise
-its pixels are accepted and dropped.
+A tile is evaluated when both are set as its header is accepted and the
+sequence table holds a stage. Otherwise its pixels are accepted and dropped.
 
-Clearing either bit while a tile is evaluated stops the sequencer after its
-current group. The rest of the tile is accepted and dropped through its last
-pixel beat, and no further detections of it are emitted. ``STATUS.STOPPED``
-is set once the sequencer is idle and detection is not enabled. Setting the
-bits again takes effect at the next tile header.
+Clearing either bit while a tile is evaluated stops the sequencer once the
+group in progress has finished and emitted its detections. No further group
+starts, even one that waits for rows or norms. The rest of the tile is
+accepted and dropped through its last pixel beat, and no further detections
+of it are emitted. ``STATUS.STOPPED`` is set once the sequencer is idle and
+detection is not enabled. A group whose detections wait for FIFO room
+finishes only as ``det_ready`` takes detections, so ``STOPPED`` needs the
+detection stream to run. Setting the bits again takes effect at the next
+tile header.
 
 The cascade (classifier words, stage table and sequence table) can be written
 only while ``STATUS.STOPPED`` is set. A write at another time is refused: it
@@ -351,7 +373,10 @@ is acknowledged, nothing is written, and ``STATUS.REFUSED`` is set. A read of
 a classifier word at another time returns 0. A core reset clears
 ``CONTROL.LOADED``, because a reset that falls during a classifier write can
 corrupt another word of the SRAM. The CPU must load the cascade again and set
-``LOADED`` before detection can run.
+``LOADED`` before detection can run. ``REG_STATUS.CORE_RESET`` shows only a
+reset in progress, and a ``CONTROL`` write queued during a core reset, or
+repeated after it, takes effect after it. Software must learn of every core
+reset from the SoC and reload the cascade before it sets ``LOADED``.
 
 Detections
 ----------
@@ -373,7 +398,9 @@ reg_clk    reg_clk    40.0 ns      the register domain, asynchronous to clk
 
 All registers use the rising edge. The SRAMs return read data after the
 falling edge, and the capture flops by their pins take it at the next rising
-edge.
+edge. ``clk`` runs while the engine is in use. ``reg_clk`` may stop between
+accesses (``reg_req`` and ``reg_ack`` low), and ``REG_STATUS`` is current
+from the second ``reg_clk`` edge after it restarts.
 
 =======  =============================  ==================================
 mode     held                           clocks

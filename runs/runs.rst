@@ -434,6 +434,16 @@ of r05.
      - \-
      - 0
      - 763,023
+   * - r27
+     - 92de8c4
+     - ``make gds`` on a clean checkout of 76d7c38, every stage from the RTL, then ``make signoff SIGNOFF_FLAGS=--release`` at 92de8c4 (Release 1.0) with every stage up to date; whole sign-off, --release: SIGNOFF PASS; ECO stage stopped
+     - 56,639
+     - +0.054
+     - 0
+     - +0.006
+     - 0
+     - 0
+     - 751,022
 
 Run r05 is the first that the committed flow takes to a GDS, and the first
 whole sign-off run. Its cell count and area leave out taps, fill and the
@@ -595,3 +605,9 @@ of e0a3407, run by hand: the first automotive database that passes its
 sign-off. Its cells are the sign-off's placed cells. -f is ``make eco``
 of e0a3407 and gives -d2's database byte for byte, so it carries -d2's
 figures.
+r27 is the base built from the RTL on a clean checkout, on another build
+machine, and judged at the release commit 92de8c4 by ``signoff run
+--release`` from ``make signoff``: SIGNOFF PASS, with every figure of the
+stages, the sign-off and the own checks equal to r26's. The ECO stage
+that the same make started was stopped 8 minutes in, so the automotive
+release sign-off was not run (runs/release_1_0.rst).

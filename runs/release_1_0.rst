@@ -89,6 +89,17 @@ r26's figures:
   4.836 ns, U3 7.557 ns, T0 2.709 ns, T3 6.724 ns
 - each bad bound rejected
 
+Hand-off views of the base
+--------------------------
+
+After the sign-off, ``make -o eco handoff`` at commit f6600de wrote the
+base's views from r27's final database. It then stopped, as it must, at
+the ECO's views, whose database is missing. ``scripts/check_views.py`` on
+those views passes 16 of 16 checks, and ``make -o handoff
+check-views-bad`` rejects its 4 bad cases. The hand-off SDC names the same
+reference registers and mean arrivals as r26's, which doc/integration.rst
+gives (clk: ss 9.045, tt 5.023 and ff 3.316 ns).
+
 The ECO stage was stopped
 -------------------------
 

@@ -64,7 +64,7 @@ place-report: place
 	@cat $(BUILD)/reports/place.summary.rpt
 
 # CLOCK TREE, ROUTING AND FINISHING
-.PHONY: cts sram-lef route-global route repair close close2 finish gds
+.PHONY: cts antenna-lef route-global route repair close close2 finish gds
 
 BACK = flow/settings_back.tcl $(COMMON)
 
@@ -74,13 +74,14 @@ cts: place
 
 # Global routing runs under the GUI, which alone fills the congestion map;
 # detailed routing runs in a fresh session (see flow/route.tcl)
-# The SRAM abstract with antenna gate areas, for routing and the sign-off
-sram-lef:
-	@$(STAGE) sram_lef $(BUILD)/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef "flow/sram_lef.tcl $(BACK)" \
-	    tclsh flow/sram_lef.tcl
+# The SRAM and cell abstracts with antenna values that follow the layouts,
+# for routing and the sign-off, see flow/antenna_lef.tcl
+antenna-lef:
+	@$(STAGE) antenna_lef $(BUILD)/lef/sky130_fd_sc_hd.lef "flow/antenna_lef.tcl $(BACK)" \
+	    tclsh flow/antenna_lef.tcl
 
-route-global: cts sram-lef
-	@$(STAGE) route_global $(BUILD)/global_route.odb "flow/route.tcl $(BACK) $(SDC) $(BUILD)/cts.stamp $(BUILD)/sram_lef.stamp" \
+route-global: cts antenna-lef
+	@$(STAGE) route_global $(BUILD)/global_route.odb "flow/route.tcl $(BACK) $(SDC) $(BUILD)/cts.stamp $(BUILD)/antenna_lef.stamp" \
 	    env ROUTE_STEP=global QT_QPA_PLATFORM=offscreen openroad -gui -no_init -exit flow/route.tcl
 
 route: route-global
@@ -224,7 +225,7 @@ SIGNOFF_JOBS ?= 8
 signoff-function:
 	signoff run signoff/fde.toml --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(SIGNOFF_JOBS)
 
-signoff-early: global-place sram-lef
+signoff-early: global-place antenna-lef
 	signoff run signoff/fde.toml --early $(BUILD)/global_place.odb --out build/signoff/early -j $(SIGNOFF_JOBS)
 
 # The IR-drop feed points, generated from the power grid and committed

@@ -16,12 +16,16 @@ set step [expr {[info exists ::env(ROUTE_STEP)] ? $::env(ROUTE_STEP) : "global"}
 if {$step ni {global detailed antennas}} { error "ROUTE_STEP is $step, not global, detailed or antennas" }
 
 if {$step eq "global"} {
-    # SRAM ANTENNA VIEW
+    # ANTENNA VIEWS
     # The SRAM LEF states no gate area, so nets into the SRAM would go
-    # unchecked. The lef stage writes a run-time copy that gives each input
-    # pin a gate area, and the design is read back from DEF against it.
-    set sram_lef $build/lef/[file tail $sram_lef]
-    if {![file exists $sram_lef]} { error "$sram_lef is missing: run make sram-lef" }
+    # unchecked, and the cell LEF gives the antenna diode a gate area that
+    # its layout has not. The antenna-lef stage writes run-time copies that
+    # follow the layouts (see flow/antenna_lef.tcl), and the design is read
+    # back from DEF against them.
+    foreach view {sram_lef cell_lef} {
+        set $view $build/lef/[file tail [set $view]]
+        if {![file exists [set $view]]} { error "[set $view] is missing: run make antenna-lef" }
+    }
 
     read_views
     read_def $build/cts.def

@@ -60,6 +60,9 @@ set route_adjustments {met1 0.15 met2 0.1 met3 0.0 met4 0.0}
 set route_congestion_iterations 100
 set max_wire_length 1000.0           ;# um, for repair on global-route parasitics
 set sram_antenna_gate_area 0.06
+# The kit's antenna cells, whose pins the cell abstract copy gives no gate
+# area, see flow/antenna_lef.tcl
+set antenna_cell_masters {sky130_fd_sc_hd__diode_2}
 set antenna_diode sky130_fd_sc_hd__diode_2
 set antenna_iterations 5
 set antenna_ratio_margin 10

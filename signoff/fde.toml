@@ -34,8 +34,8 @@ sdc = ["constraints/fde_shift.sdc"]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 # The kit's abstract with a gate area on each input pin, written at run
-# time by flow/sram_lef.tcl (make sram-lef), so that nets into the SRAMs
-# are held to the antenna rule
+# time by flow/antenna_lef.tcl (make antenna-lef), so that nets into the
+# SRAMs are held to the antenna rule
 lef = "$flow/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[timing.macro_pin]]

@@ -8,6 +8,7 @@ KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 export YOSYS_MAX_THREADS := 8
 
 # FLOW
+COMMA := ,
 BUILD := build/flow
 RTL_LIST ?= rtl/files.f
 export RTL_LIST
@@ -64,13 +65,41 @@ place-report: place
 	@cat $(BUILD)/reports/place.summary.rpt
 
 # CLOCK TREE, ROUTING AND FINISHING
-.PHONY: cts antenna-lef route-global route repair close close2 finish gds
+.PHONY: cts antenna-lef route-global route repair close close2 close3 finish gds
 
 BACK = flow/settings_back.tcl $(COMMON)
 
 cts: place
 	@$(STAGE) cts $(BUILD)/cts.odb "flow/cts.tcl flow/clock_gate_split.tcl flow/rounds.tcl flow/calibrated_rc.tcl $(BACK) $(SDC) $(BUILD)/place.stamp" \
 	    $(OPENROAD) flow/cts.tcl
+
+# The abstract copies must stop on a kit whose antenna cells are not the
+# ones expected, or whose diode states no diffusion area. Each bad case
+# runs the script on a scratch kit, whose cell LEF is the kit's with one
+# edit made at run time, and passes only if the script fails for the
+# expected reason.
+.PHONY: antenna-lef-bad
+ANTENNA_BAD := build/antenna_lef_bad
+KIT_CELL_LEF = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
+define expect_antenna_lef_failure
+	@rm -rf $(ANTENNA_BAD)/$(1)
+	@mkdir -p $(ANTENNA_BAD)/$(1)/flow $(ANTENNA_BAD)/$(1)/kit/sky130A/libs.ref/sky130_fd_sc_hd/lef
+	@for file in flow/antenna_lef.tcl flow/settings.tcl flow/settings_back.tcl; do ln -s "$$(realpath $$file)" $(ANTENNA_BAD)/$(1)/flow/; done
+	@ln -s $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros $(ANTENNA_BAD)/$(1)/kit/sky130A/libs.ref/
+	@sed $(2) $(KIT_CELL_LEF) > $(ANTENNA_BAD)/$(1)/kit/sky130A/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
+	@if cmp -s $(KIT_CELL_LEF) $(ANTENNA_BAD)/$(1)/kit/sky130A/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef; then \
+	    echo "$(1): the bad copy of the cell LEF is no different"; exit 1; \
+	fi
+	@if (cd $(ANTENNA_BAD)/$(1) && PDK_ROOT=$$PWD/kit tclsh flow/antenna_lef.tcl) > $(ANTENNA_BAD)/$(1).log 2>&1; then \
+	    echo "$(1): the abstract copy passed a bad kit"; exit 1; \
+	fi; \
+	grep -q '$(3)' $(ANTENNA_BAD)/$(1).log || { echo "$(1): the script failed, but not on '$(3)'"; exit 1; }; \
+	echo "$(1): rejected"
+endef
+
+antenna-lef-bad:
+	$(call expect_antenna_lef_failure,no_diffusion,'/^MACRO sky130_fd_sc_hd__diode_2$$/$(COMMA)/^END sky130_fd_sc_hd__diode_2$$/{/ANTENNADIFFAREA/d}',states no diffusion area)
+	$(call expect_antenna_lef_failure,extra_antenna_cell,'/^MACRO sky130_fd_sc_hd__buf_1$$/$(COMMA)/^END sky130_fd_sc_hd__buf_1$$/s/CLASS CORE ;/CLASS CORE ANTENNACELL ;/',antenna cells: found)
 
 # Global routing runs under the GUI, which alone fills the congestion map;
 # detailed routing runs in a fresh session (see flow/route.tcl)
@@ -105,8 +134,13 @@ close2: close
 	@$(STAGE) close2 $(BUILD)/close2.odb "flow/close.tcl flow/settings_close.tcl flow/rounds.tcl flow/extract.tcl flow/calibrated_rc.tcl $(BACK) $(SDC) $(BUILD)/close.stamp" \
 	    env CLOSE_ROUND=2 $(OPENROAD) flow/close.tcl
 
-finish: close2
-	@$(STAGE) finish $(BUILD)/final.odb "flow/finish.tcl $(BACK) $(SDC) $(BUILD)/close2.stamp" \
+# A third on the second's, aiming higher (see flow/settings_close.tcl)
+close3: close2
+	@$(STAGE) close3 $(BUILD)/close3.odb "flow/close.tcl flow/settings_close.tcl flow/rounds.tcl flow/extract.tcl flow/calibrated_rc.tcl $(BACK) $(SDC) $(BUILD)/close2.stamp" \
+	    env CLOSE_ROUND=3 $(OPENROAD) flow/close.tcl
+
+finish: close3
+	@$(STAGE) finish $(BUILD)/final.odb "flow/finish.tcl $(BACK) $(SDC) $(BUILD)/close3.stamp" \
 	    $(OPENROAD) flow/finish.tcl
 
 gds: finish
@@ -323,7 +357,7 @@ check-floorplan-placed: global-place
 CI_LANES ?= 4
 
 ci:
-	$(MAKE) model-check four-state four-state-bad scan-shift-bad
+	$(MAKE) model-check four-state four-state-bad scan-shift-bad antenna-lef-bad
 	$(MAKE) bench-lanes LANES=$(CI_LANES)
 	$(MAKE) -j2 signoff-function ci-layout
 

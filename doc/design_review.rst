@@ -716,6 +716,29 @@ Runs r20 and r21 and a read of r18's final database found the faults below.
        second round a stage of its own, so that it can be run again
        without the 2 h 16 min of the first.
      - runs/r26_eco.rst, tries d and e
+   * - DR43
+     - Measured on the GDS of the ECO built from a clean checkout of commit
+       6f8b484, with the metal and gates inside the cells and macros, 29
+       nets break the technology LEF's antenna rule, the worst
+       ``u_integral.beat_pixels[5]$_DFF_P_/D`` at a met3 side-area ratio
+       of 5,043 against 2,774. check_antennas, in the flow and in the
+       sign-off, found none. The kit's cell LEF gives the pin of
+       sky130_fd_sc_hd__diode_2 a gate area of 0.4347 um2, equal to its
+       diffusion area, and check_antennas adds it to the gate area of the
+       net, so each diode lowered the ratio as well as raising the limit.
+       On a test net of 501 um of met3 into an sdfxtp_1 D pin (0.159 um2)
+       with two diodes, check_antennas read 778 against 2,948, where the
+       metal over the real gate is 5,035.
+     - major
+     - Commit 064e548: the antenna-lef stage also writes a run-time copy
+       of the cell LEF in which the antenna cell's pin keeps its
+       diffusion area and has no gate area, and gives any signal input
+       without a gate area 0.06 um2, as the SRAM inputs get (the hd
+       library has none). Global route reads it, and every later stage
+       and the sign-off read the masters from the database. The ECO
+       starts from the base's final database, so both revisions are built
+       again.
+     - run r28 (base); the ECO's rebuild is still to run
 
 Results so far
 --------------

@@ -686,6 +686,17 @@ tried first, alone, and diodes then go only where no jumper fits, at a 10%
 ratio margin. One combined repair in run r08 placed 766 jumpers and then
 about six diodes on each net that it could not jump, 6,588 in all.
 
+From global route on, the flow reads run-time copies of the abstracts
+whose antenna values follow the layouts (flow/antenna_lef.tcl): each SRAM
+input has a gate area of 0.06 um2, which the kit's SRAM LEF leaves out,
+and the antenna diode has no gate area. The kit's cell LEF gives the
+diode's pin a gate area as large as its diffusion area (0.4347 um2), and
+check_antennas added it to the gate area of the net, so that each diode
+lowered the ratio as well as raising the limit. A diode now only raises
+the limit, by about 174 on a metal layer's side-area ratio (400 for each
+um2 of diffusion in the technology LEF's table), so a long run into a
+small gate needs a jumper, or several diodes.
+
 One repair round follows on the routed database (``make repair``): its
 parasitics are extracted with the kit's rules, slew, capacitance, setup
 and hold are repaired on them, only new and resized cells are legalized,

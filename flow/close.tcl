@@ -10,12 +10,14 @@ set reports $build/reports
 set sram_lib $build/lib/[file tail $sram_lib]
 file mkdir $reports $build/logs
 set started [clock seconds]
-# Round 1 works on the repaired database, round 2 on round 1's, with the
-# extraction of its own routing
+# Round 1 works on the repaired database, round 2 on round 1's and round 3
+# on round 2's, each with the extraction of its own routing. Round 3 aims
+# higher, see close3_setup_target in flow/settings_close.tcl.
 set close_round [expr {[info exists ::env(CLOSE_ROUND)] ? $::env(CLOSE_ROUND) : 1}]
-if {$close_round ni {1 2}} { error "CLOSE_ROUND is $close_round, not 1 or 2" }
-set tag [expr {$close_round == 1 ? "close" : "close2"}]
-set close_input [expr {$close_round == 1 ? "repair" : "close"}]
+if {$close_round ni {1 2 3}} { error "CLOSE_ROUND is $close_round, not 1, 2 or 3" }
+set tag [lindex {close close2 close3} [expr {$close_round - 1}]]
+set close_input [lindex {repair close close2} [expr {$close_round - 1}]]
+if {$close_round == 3} { set close_setup_target $close3_setup_target }
 
 # The closing round mends, on the repaired and routed layout, what the
 # repair round left: it ends with antenna rounds whose diodes load the nets

@@ -3,6 +3,12 @@
 # layout, which read the same as the sign-off's in run r23 (-0.276 ns
 # setup at ss in both), so its margins are small.
 set close_setup_target 0.02          ;# ns at ss, endpoints below are worked on
+# In run r28 the second round's repair read +0.033 ns at ss on its
+# estimates, and the extraction after its reroute and antenna rounds
+# -0.071 ns at u_sequencer.cur_limit[4], the one endpoint group that the
+# sign-off failed: the round lost about 0.1 ns to routing. The third round
+# works on every endpoint below that.
+set close3_setup_target 0.1          ;# ns at ss, in the third round
 set close_hold_margin 0.03           ;# ns at ff and ss, above the SDC's uncertainty
 set close_electrical_margin 10       ;# percent under the slew and capacitance limits
 # A clock pin's slew is judged at tt (150 ps), which the flow does not

@@ -739,6 +739,27 @@ Runs r20 and r21 and a read of r18's final database found the faults below.
        starts from the base's final database, so both revisions are built
        again.
      - run r28 (base); the ECO's rebuild is still to run
+   * - DR44
+     - With the abstracts of DR43 the closing rounds do not close setup.
+       Run r28's sign-off failed setup at ss by 0.071 ns on 3 endpoints
+       after the second round, and by 0.110 ns on 4 after a third round
+       that aimed at 0.1 ns. The third round mended
+       ``u_sequencer.cur_limit[4]`` and broke
+       ``u_integral.upright_carry[4]`` (+0.067 to -0.110 ns): it made
+       ``gain887`` a buf_16, and its net then took three diodes from the
+       round's own antenna repair and went from 0.353 to 0.446 pF. A
+       round times a resized cell on its net's old extraction, and does
+       not time the reroute and antenna rounds that follow. A fourth round
+       tried by hand (r28c) read +0.080 ns on its estimates and -1.548 ns
+       once routed: it had put three buf_2 cells behind gain887, which
+       the router gave up to 0.242 pF each.
+     - major
+     - Open. No further round of the same kind was run, since the third
+       round's gain on one path was lost on another. The next step is a
+       scripted ECO stage on the routed database that works only on the
+       failing endpoints, and extracts and times again after its reroute
+       and antenna rounds; it is not written yet.
+     - runs r28 and r28c
 
 Results so far
 --------------

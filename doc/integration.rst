@@ -12,6 +12,14 @@ marked r08 or r18 come from earlier databases. It sits between the
 scaler to the north and the CPU subsystem to the south. Its ports, streams and registers are given in the interface
 specification, and its function in the specification.
 
+The views and figures below are those of Release 1.0, whose layouts were
+built and checked with the kit's abstract of the antenna diode, which
+states a gate area that the diode has not. Measured on the GDS, the
+automotive layout breaks the antenna rule on 29 nets (design review
+DR43). The flow now reads abstracts without that gate area; the base
+built with them does not yet meet setup (DR44), so no views of it are
+given here.
+
 Placement and pins
 ------------------
 

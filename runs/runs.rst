@@ -444,6 +444,26 @@ of r05.
      - 0
      - 0
      - 751,022
+   * - r28a
+     - 064e548
+     - ``make gds`` on a clean checkout, every stage from the RTL, with the antenna abstracts of DR43; whole sign-off stopped 630 s in, after its slack group failed (setup at ss, 3 endpoints)
+     - 57,316
+     - -0.071
+     - -0.127
+     - \-
+     - 0
+     - \-
+     - 752,368
+   * - r28b
+     - b734012
+     - r28a's build folder through a third closing round; whole sign-off: every group passes but slack (setup at ss, 4 endpoints)
+     - 57,333
+     - -0.110
+     - -0.173
+     - +0.031
+     - 0
+     - 0
+     - 752,604
 
 Run r05 is the first that the committed flow takes to a GDS, and the first
 whole sign-off run. Its cell count and area leave out taps, fill and the
@@ -611,3 +631,9 @@ machine, and judged at the release commit 92de8c4 by ``signoff run
 stages, the sign-off and the own checks equal to r26's. The ECO stage
 that the same make started was stopped 8 minutes in, so the automotive
 release sign-off was not run (runs/release_1_0.rst).
+r28 is the base built from the RTL with the abstracts of commit 064e548,
+in which the antenna diode has no gate area (DR43). r28a's sign-off failed
+setup at ss by 0.071 ns on 3 endpoints; r28b is the same build folder
+through the third closing round of b734012, whose sign-off fails setup at
+ss by 0.110 ns on 4 (DR44). Its cells are the finishing stage's count;
+WNS and TNS are the sign-off's (runs/r28_antenna.rst).

@@ -65,7 +65,7 @@ place-report: place
 	@cat $(BUILD)/reports/place.summary.rpt
 
 # CLOCK TREE, ROUTING AND FINISHING
-.PHONY: cts antenna-lef route-global route repair close close2 close3 finish gds
+.PHONY: cts antenna-lef route-global route repair close close2 close3 setup-pads finish gds
 
 BACK = flow/settings_back.tcl $(COMMON)
 
@@ -139,8 +139,13 @@ close3: close2
 	@$(STAGE) close3 $(BUILD)/close3.odb "flow/close.tcl flow/settings_close.tcl flow/rounds.tcl flow/extract.tcl flow/calibrated_rc.tcl $(BACK) $(SDC) $(BUILD)/close2.stamp" \
 	    env CLOSE_ROUND=3 $(OPENROAD) flow/close.tcl
 
-finish: close3
-	@$(STAGE) finish $(BUILD)/final.odb "flow/finish.tcl $(BACK) $(SDC) $(BUILD)/close3.stamp" \
+# Skew pads before the registers still short of setup, see flow/setup_pads.tcl
+setup-pads: close3
+	@$(STAGE) setup_pads $(BUILD)/setup_pads.odb "flow/setup_pads.tcl flow/settings_close.tcl flow/rounds.tcl flow/extract.tcl flow/calibrated_rc.tcl $(BACK) $(SDC) $(BUILD)/close3.stamp" \
+	    $(OPENROAD) flow/setup_pads.tcl
+
+finish: setup-pads
+	@$(STAGE) finish $(BUILD)/final.odb "flow/finish.tcl $(BACK) $(SDC) $(BUILD)/setup_pads.stamp" \
 	    $(OPENROAD) flow/finish.tcl
 
 gds: finish

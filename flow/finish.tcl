@@ -8,7 +8,7 @@ set sram_lib $build/lib/[file tail $sram_lib]
 file mkdir $reports
 
 read_views
-read_db $build/close3.odb
+read_db $build/setup_pads.odb
 dont_use_cells
 set ::clock_tree_built 1
 read_constraints $sdc_func

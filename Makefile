@@ -126,22 +126,22 @@ repair: route
 
 # The closing round mends what the repair round left, see flow/close.tcl
 close: repair
-	@$(STAGE) close $(BUILD)/close.odb "flow/close.tcl flow/settings_close.tcl flow/rounds.tcl flow/extract.tcl flow/calibrated_rc.tcl $(BACK) $(SDC) $(BUILD)/repair.stamp" \
+	@$(STAGE) close $(BUILD)/close.odb "flow/close.tcl flow/settings_close.tcl flow/rounds.tcl flow/route_round.tcl flow/extract.tcl flow/calibrated_rc.tcl $(BACK) $(SDC) $(BUILD)/repair.stamp" \
 	    $(OPENROAD) flow/close.tcl
 
 # A second round on the first one's routing and extraction
 close2: close
-	@$(STAGE) close2 $(BUILD)/close2.odb "flow/close.tcl flow/settings_close.tcl flow/rounds.tcl flow/extract.tcl flow/calibrated_rc.tcl $(BACK) $(SDC) $(BUILD)/close.stamp" \
+	@$(STAGE) close2 $(BUILD)/close2.odb "flow/close.tcl flow/settings_close.tcl flow/rounds.tcl flow/route_round.tcl flow/extract.tcl flow/calibrated_rc.tcl $(BACK) $(SDC) $(BUILD)/close.stamp" \
 	    env CLOSE_ROUND=2 $(OPENROAD) flow/close.tcl
 
 # A third on the second's, aiming higher (see flow/settings_close.tcl)
 close3: close2
-	@$(STAGE) close3 $(BUILD)/close3.odb "flow/close.tcl flow/settings_close.tcl flow/rounds.tcl flow/extract.tcl flow/calibrated_rc.tcl $(BACK) $(SDC) $(BUILD)/close2.stamp" \
+	@$(STAGE) close3 $(BUILD)/close3.odb "flow/close.tcl flow/settings_close.tcl flow/rounds.tcl flow/route_round.tcl flow/extract.tcl flow/calibrated_rc.tcl $(BACK) $(SDC) $(BUILD)/close2.stamp" \
 	    env CLOSE_ROUND=3 $(OPENROAD) flow/close.tcl
 
 # Skew pads before the registers still short of setup, see flow/setup_pads.tcl
 setup-pads: close3
-	@$(STAGE) setup_pads $(BUILD)/setup_pads.odb "flow/setup_pads.tcl flow/settings_close.tcl flow/rounds.tcl flow/extract.tcl flow/calibrated_rc.tcl $(BACK) $(SDC) $(BUILD)/close3.stamp" \
+	@$(STAGE) setup_pads $(BUILD)/setup_pads.odb "flow/setup_pads.tcl flow/settings_close.tcl flow/rounds.tcl flow/route_round.tcl flow/extract.tcl flow/calibrated_rc.tcl $(BACK) $(SDC) $(BUILD)/close3.stamp" \
 	    $(OPENROAD) flow/setup_pads.tcl
 
 finish: setup-pads

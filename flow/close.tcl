@@ -3,6 +3,7 @@ source flow/settings_back.tcl
 source flow/settings_close.tcl
 source flow/calibrated_rc.tcl
 source flow/rounds.tcl
+source flow/route_round.tcl
 
 # BUILD FOLDER
 set build [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/flow"}]
@@ -355,25 +356,7 @@ puts "$tag: $added cells added, $resized resized, $moved moved, $rewired nets re
 global_route -end_incremental -congestion_report_file $reports/$tag.congestion.rpt
 
 # DETAILED ROUTE AND ANTENNAS
-set_thread_count $route_threads
-detailed_route -output_drc $reports/$tag.drc.rpt -droute_end_iter $close_route_iterations -verbose 1
-foreach net [$block getNets] {
-    if {[$net isDoNotTouch]} { $net setDoNotTouch 0 }
-}
-set rounds 0
-set antenna_error ""
-while {[check_antennas] && $rounds < $antenna_route_rounds} {
-    if {[catch {repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_ratio_margin} message]} {
-        set antenna_error $message
-        puts "closing round: antenna repair stopped: $message"
-        break
-    }
-    connect_supplies
-    detailed_route -output_drc $reports/$tag.drc.rpt -droute_end_iter $close_route_iterations -verbose 1
-    incr rounds
-}
-set antenna_nets [check_antennas -report_file $reports/$tag.antennas.rpt]
-set violations [detailed_route_num_drvs]
+lassign [route_round $tag] rounds antenna_nets violations antenna_error
 
 # RESULT
 write_db $build/$tag.odb

@@ -3,6 +3,7 @@ source flow/settings_back.tcl
 source flow/settings_close.tcl
 source flow/calibrated_rc.tcl
 source flow/rounds.tcl
+source flow/route_round.tcl
 
 # SETUP PADS (DR44)
 # The last stage on the routed layout, on the third closing round's
@@ -16,8 +17,8 @@ source flow/rounds.tcl
 #   - each path from it keeps setup_pad_margin of setup at ss,
 #   - its clock arrival stays close_skew_guard under the latest sink's.
 # Otherwise it is listed and left. The closing rounds repair setup by
-# resizing and buffering on estimates, and in run r28 their reroutes and
-# antenna rounds lost what they gained; a pad adds one short net beside
+# resizing and buffering on estimates, and their reroutes and antenna
+# rounds can take back what they gained. A pad adds one short net beside
 # the register and changes one leaf net by one pin.
 
 set setup_pad_target 0.02            ;# ns at ss, as the closing rounds' target
@@ -128,25 +129,8 @@ set rewired [lindex [take_off_wires $nets_before $nets_after {}] 0]
 puts "$tag: $added cells added, $resized resized, $moved moved, $rewired nets rewired"
 global_route -end_incremental -congestion_report_file $reports/$tag.congestion.rpt
 
-set_thread_count $route_threads
-detailed_route -output_drc $reports/$tag.drc.rpt -droute_end_iter $close_route_iterations -verbose 1
-foreach net [$block getNets] {
-    if {[$net isDoNotTouch]} { $net setDoNotTouch 0 }
-}
-set rounds 0
-set antenna_error ""
-while {[check_antennas] && $rounds < $antenna_route_rounds} {
-    if {[catch {repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_ratio_margin} message]} {
-        set antenna_error $message
-        puts "setup pads: antenna repair stopped: $message"
-        break
-    }
-    connect_supplies
-    detailed_route -output_drc $reports/$tag.drc.rpt -droute_end_iter $close_route_iterations -verbose 1
-    incr rounds
-}
-set antenna_nets [check_antennas -report_file $reports/$tag.antennas.rpt]
-set violations [detailed_route_num_drvs]
+# DETAILED ROUTE AND ANTENNAS
+lassign [route_round $tag] rounds antenna_nets violations antenna_error
 
 # RESULT
 write_db $build/$tag.odb

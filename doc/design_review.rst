@@ -717,9 +717,10 @@ Runs r20 and r21 and a read of r18's final database found the faults below.
        without the 2 h 16 min of the first.
      - runs/r26_eco.rst, tries d and e
    * - DR43
-     - Measured on the GDS of the ECO built from a clean checkout of commit
-       6f8b484, with the metal and gates inside the cells and macros, 29
-       nets break the technology LEF's antenna rule, the worst
+     - Measured on the GDS of both revisions built from a clean checkout
+       of commit 6f8b484, with the metal and gates inside the cells and
+       macros, 29 nets of the ECO and 25 of the base break the technology
+       LEF's antenna rule, the worst
        ``u_integral.beat_pixels[5]$_DFF_P_/D`` at a met3 side-area ratio
        of 5,043 against 2,774. check_antennas, in the flow and in the
        sign-off, found none. The kit's cell LEF gives the pin of
@@ -738,9 +739,9 @@ Runs r20 and r21 and a read of r18's final database found the faults below.
        and the sign-off read the masters from the database. The ECO
        starts from the base's final database, so both revisions are built
        again.
-     - run r28 (base); the ECO's rebuild is still to run
+     - runs r28 and r29 (base); the ECO's rebuild is still to run
    * - DR44
-     - With the abstracts of DR43 the closing rounds do not close setup.
+     - With the abstracts of DR43 the closing rounds did not close setup.
        Run r28's sign-off failed setup at ss by 0.071 ns on 3 endpoints
        after the second round, and by 0.110 ns on 4 after a third round
        that aimed at 0.1 ns. The third round mended
@@ -754,12 +755,15 @@ Runs r20 and r21 and a read of r18's final database found the faults below.
        once routed: it had put three buf_2 cells behind gain887, which
        the router gave up to 0.242 pF each.
      - major
-     - Open. No further round of the same kind was run, since the third
-       round's gain on one path was lost on another. The next step is a
-       scripted ECO stage on the routed database that works only on the
-       failing endpoints, and extracts and times again after its reroute
-       and antenna rounds; it is not written yet.
-     - runs r28 and r28c
+     - No further round of the same kind is in the flow, since the third
+       round's gain on one path was lost on another. Commit f1a25ab adds
+       a last stage on the routed database, ``setup-pads``: each register
+       still short of 0.02 ns of setup at ss on the extraction gets one
+       clkbuf_2 skew pad before its clock pin, where its hold at ss and
+       ff, the setup of the paths from it and the latest sink leave room.
+       In runs r28d and r29 it padded 5 registers, rewired 9 nets and
+       needed no antenna round, and r29's sign-off slack group passes.
+     - runs r28, r28c, r28d and r29
 
 Results so far
 --------------

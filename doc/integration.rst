@@ -16,9 +16,10 @@ The views and figures below are those of Release 1.0, whose layouts were
 built and checked with the kit's abstract of the antenna diode, which
 states a gate area that the diode has not. Measured on the GDS, the
 automotive layout breaks the antenna rule on 29 nets (design review
-DR43). The flow now reads abstracts without that gate area; the base
-built with them does not yet meet setup (DR44), so no views of it are
-given here.
+DR43). The flow now reads abstracts without that gate area. The base
+built with them is signed off (run r29), but its views are not written
+yet: ``make handoff`` writes both revisions' views, and the automotive
+revision has not been built again.
 
 Placement and pins
 ------------------

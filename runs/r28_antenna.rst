@@ -2,9 +2,11 @@ Run r28: the base with the antenna abstracts of DR43
 ====================================================
 
 Run r28 is the base revision built from the RTL with the abstracts of
-commit 064e548 (DR43), in which the antenna diode has no gate area. Both
-of its sign-off runs fail on setup at ss alone, so the base is not signed
-off with these abstracts, and the automotive ECO was not built on it.
+commit 064e548 (DR43), in which the antenna diode has no gate area. Its
+first two sign-off runs fail on setup at ss alone (DR44). r28d adds a
+stage of skew pads, whose sign-off run did not end. Run r29
+(runs/r29_base.rst) builds the same commit again from the RTL. The
+automotive ECO was not built on r28.
 
 - r28a: ``make gds`` on a clean clone of commit 064e548, with ``build/`` a
   link to an empty folder, on 8 threads; this machine had no earlier
@@ -17,7 +19,19 @@ off with these abstracts, and the automotive ECO was not built on it.
   the finishing stages followed. Then ``signoff run signoff/fde.toml -j 8
   --record`` ran in full, with ``make own-checks-final`` beside it.
 
-The layout picture of r28b is runs/r28b_final.png.
+- r28c: a fourth closing round tried by hand, see below.
+- r28d: the clone fast-forwarded to commit f1a25ab, which adds the
+  setup-pads stage, and ``make gds`` again: every stage up to the third
+  closing round was up to date, and the new stage, finishing and the GDS
+  ran. Its database is byte for byte that of the same script run by hand
+  on r28b's database before the commit. Then ``signoff run
+  signoff/fde.toml -j 8 --record`` and ``make own-checks-final`` beside
+  it. The own checks passed. The sign-off run was cut off before its end,
+  when the machine stopped, and the build folder went with it, so r28d
+  has no sign-off verdict.
+
+The layout picture of r28b is runs/r28b_final.png; r28d differs from it by
+five pad cells.
 
 Stages
 ------
@@ -162,3 +176,33 @@ the four-state simulation. Each bad bound was rejected.
 with clock skew 0.621 ns at ss (9.076 to 9.698 ns) and 0.292 ns at ff, a
 hold-buffer share of 1.56%, and T0's DR11 slack at 2.366 ns; the other
 figures are r28a's.
+
+r28d: setup pads
+----------------
+
+The setup-pads stage (flow/setup_pads.tcl, 310 s) reads the third closing
+round's database and the extraction of its routing. Five registers were
+short of 0.02 ns of setup at ss; each got one clkbuf_2 before its clock
+pin, since each had room for it:
+
+==========================================  ========  ========  ========  ========
+register                                    setup     hold ss   hold ff   onward
+==========================================  ========  ========  ========  ========
+``u_integral.upright_carry[4]``             -0.110    1.008     0.301     6.342
+``u_sequencer.class_address_reg[3]``        -0.031    1.243     0.394     8.207
+``u_sequencer.class_address_reg[5]``        -0.025    0.962     0.277     8.069
+``u_sequencer.gen_right_leaf[4]``           -0.007    0.966     0.279     9.561
+``u_sequencer.cur_limit[4]``                +0.003    1.213     0.358     3.239
+==========================================  ========  ========  ========  ========
+
+(ns at the stage's start; onward is the worst setup at ss of the paths
+from the register). The pads took 9 nets off their wires, the router
+ended with no violation, and no antenna round was needed. On the
+extraction after routing, every register endpoint had +0.044 ns or more
+(``upright_carry[4]`` +0.049 ns) and hold was still +0.031 ns at ff; the
+worst figures of the flow's summary are the diode endpoints of
+``rst_n``. Finishing took 125 s and the GDS 33 s: 57,338 cells,
+752,629 um2 (49.3%).
+
+The own checks passed on this database: clock skew 0.621 ns at ss, a
+hold-buffer share of 1.56% and T0's DR11 slack at 2.366 ns.

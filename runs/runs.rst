@@ -464,6 +464,26 @@ of r05.
      - 0
      - 0
      - 752,604
+   * - r28d
+     - f1a25ab
+     - r28b's build folder through the setup-pads stage under make (every earlier stage up to date); whole sign-off cut off before its end, no verdict
+     - 57,338
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - 752,629
+   * - r29
+     - f1a25ab
+     - ``make gds`` on a clean checkout, every stage from the RTL; whole sign-off: SIGNOFF PASS, 29 groups
+     - 57,338
+     - +0.044
+     - 0
+     - +0.031
+     - 0
+     - 0
+     - 752,629
 
 Run r05 is the first that the committed flow takes to a GDS, and the first
 whole sign-off run. Its cell count and area leave out taps, fill and the
@@ -635,5 +655,9 @@ r28 is the base built from the RTL with the abstracts of commit 064e548,
 in which the antenna diode has no gate area (DR43). r28a's sign-off failed
 setup at ss by 0.071 ns on 3 endpoints; r28b is the same build folder
 through the third closing round of b734012, whose sign-off fails setup at
-ss by 0.110 ns on 4 (DR44). Its cells are the finishing stage's count;
-WNS and TNS are the sign-off's (runs/r28_antenna.rst).
+ss by 0.110 ns on 4 (DR44). r28d adds the setup-pads stage of f1a25ab,
+a clock skew pad before each of the 5 registers still short of setup;
+its sign-off run did not end. r29 builds the same commit again from the
+RTL, with the same figures at every stage, and is signed off
+(runs/r29_base.rst). Cells are the finishing stage's count; WNS and TNS are the sign-off's
+(runs/r28_antenna.rst).

@@ -339,31 +339,14 @@ setup_round
 set after_timing [summary timing]
 puts $after_timing
 
-# LEGALIZATION
-# Only new and resized cells move
-legalize_changed $cells_before
-connect_supplies
-
-# NETS TO REROUTE
-# As in the repair round: wires come off the nets whose set of pins
-# changed; the nets of a moved or resized cell keep theirs for the router
-# to mend.
-lassign [snapshot] cells_after nets_after
-lassign [cell_changes $cells_before $cells_after] added resized moved
-set moved [dict size $moved]
-set rewired [lindex [take_off_wires $nets_before $nets_after {}] 0]
-puts "$tag: $added cells added, $resized resized, $moved moved, $rewired nets rewired"
-global_route -end_incremental -congestion_report_file $reports/$tag.congestion.rpt
+# LEGALIZATION AND NETS TO REROUTE, see flow/route_round.tcl
+lassign [reroute_changes $tag $cells_before $nets_before] added resized moved rewired
 
 # DETAILED ROUTE AND ANTENNAS
 lassign [route_round $tag] rounds antenna_nets violations antenna_error
 
 # RESULT
-write_db $build/$tag.odb
-extract $build/$tag.odb ${tag}_out
-set after [summary after]
-report_checks -path_delay max -scenes ss -group_path_count 5 -format full_clock_expanded \
-    -fields {slew capacitance fanout} -digits 3 > $reports/$tag.setup_paths.rpt
+set after [write_round $tag]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/$tag.electrical.rpt
 set report [open $reports/$tag.summary.rpt w]
 foreach line [list $before $after_electrical $after_timing $after] { puts $report $line }
@@ -376,11 +359,4 @@ puts $report "leaf copies      $leaf_copies"
 puts $report "skew pads        $skew_pads"
 puts $report "buffers for slew $buffered"
 puts $report "hold buffers put back $swapped"
-puts $report "antenna rounds   $rounds"
-puts $report "antenna nets     $antenna_nets"
-if {$antenna_error ne ""} { puts $report "antenna repair stopped: $antenna_error" }
-puts $report "router violations $violations"
-puts $report "minutes          [expr {([clock seconds] - $started) / 60}]"
-foreach line $log { puts $report $line }
-close $report
-puts [read [open $reports/$tag.summary.rpt]]
+close_summary $report $tag $rounds $antenna_nets $violations $antenna_error

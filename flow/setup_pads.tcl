@@ -119,25 +119,14 @@ sta::find_timing
 set after_pads [summary pads]
 puts $after_pads
 
-# LEGALIZATION AND ROUTING, as in the closing rounds
-legalize_changed $cells_before
-connect_supplies
-lassign [snapshot] cells_after nets_after
-lassign [cell_changes $cells_before $cells_after] added resized moved
-set moved [dict size $moved]
-set rewired [lindex [take_off_wires $nets_before $nets_after {}] 0]
-puts "$tag: $added cells added, $resized resized, $moved moved, $rewired nets rewired"
-global_route -end_incremental -congestion_report_file $reports/$tag.congestion.rpt
+# LEGALIZATION AND NETS TO REROUTE, as in the closing rounds
+lassign [reroute_changes $tag $cells_before $nets_before] added resized moved rewired
 
 # DETAILED ROUTE AND ANTENNAS
 lassign [route_round $tag] rounds antenna_nets violations antenna_error
 
 # RESULT
-write_db $build/$tag.odb
-extract $build/$tag.odb ${tag}_out
-set after [summary after]
-report_checks -path_delay max -scenes ss -group_path_count 5 -format full_clock_expanded \
-    -fields {slew capacitance fanout} -digits 3 > $reports/$tag.setup_paths.rpt
+set after [write_round $tag]
 set report [open $reports/$tag.summary.rpt w]
 foreach line [list $before $after_pads $after] { puts $report $line }
 puts $report "registers short  [dict size $registers]"
@@ -145,11 +134,4 @@ puts $report "pads             $padded"
 puts $report "cells added      $added"
 puts $report "cells moved      $moved"
 puts $report "nets rewired     $rewired"
-puts $report "antenna rounds   $rounds"
-puts $report "antenna nets     $antenna_nets"
-if {$antenna_error ne ""} { puts $report "antenna repair stopped: $antenna_error" }
-puts $report "router violations $violations"
-puts $report "minutes          [expr {([clock seconds] - $started) / 60}]"
-foreach line $log { puts $report $line }
-close $report
-puts [read [open $reports/$tag.summary.rpt]]
+close_summary $report $tag $rounds $antenna_nets $violations $antenna_error

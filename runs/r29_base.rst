@@ -58,22 +58,26 @@ The whole run took 3,532 s on 7 jobs, most of it in the drc group::
 
 Setup slack is +0.044 ns at ss and hold slack +0.031 ns at ff. Power is
 168.6 mW, an estimate, since the SRAMs have a typical view only, and so
-are the slacks of the paths through them. The figures that ``--record``
-wrote to runs/signoff.csv were not committed: the file keeps Release
-1.0's figures until both revisions pass.
+are the slacks of the paths through them. The figures that this run's
+``--record`` wrote were not committed; runs/signoff.csv holds those of
+the record run below, which are the same.
 
 Flow refactor
 -------------
 
-Commit 2f2587a moves the routing and antenna rounds that the
-closing rounds and the setup-pads stage share into one procedure
-(flow/route_round.tcl). To show that it changes no result, a copy of
-r29's build folder ran ``make gds`` again at that change: the closing
-rounds, the setup-pads stage and finishing ran, and their databases
-(close, close2, close3, setup_pads, final) have the same MD5 sums as
-r29's. The GDS has the same size and differs in 3,208 bytes, the first
-at byte 16, in the library's date record; the other bytes were not
-traced.
+Commits 2f2587a and f93fc7d move the steps that the closing rounds and
+the setup-pads stage share into procedures of flow/route_round.tcl: the
+legalization and reroute of a round's changes, the routing and antenna
+rounds, and the writing, extraction and report of the result. To show
+that they change no result, a copy of r29's build folder ran ``make
+gds`` again at each of them: the closing rounds, the setup-pads stage,
+finishing and the GDS ran. At both commits the close, close2, close3,
+setup_pads and final databases have the same MD5 sums as r29's, and at
+f93fc7d so do the final DEF and netlist, and the final SPEFs are equal
+but for their ``*DATE`` lines. The GDS has the same size and differs in
+3,208 bytes. A walk through its records at f93fc7d, run outside the
+repository, found 401 records that differ: the library's BGNLIB and 400
+BGNSTR records, which hold dates only.
 
 Own checks
 ----------
@@ -97,10 +101,48 @@ review checks                  worst SRAM address transition 0.076 ns; DR11
                                6.901 ns
 =============================  ==============================================
 
+Record and release runs
+-----------------------
+
+Both ran on r29's build folder in a clean clone of commit ed660a7,
+beside the automotive ECO stage on 8 threads (runs/r29_eco.rst). At
+ed660a7 the closing and setup-pads stages have other hashes than at
+f1a25ab, so the runs read r29's databases as they were built; the
+section above shows that the flow at ed660a7 and at f93fc7d builds the
+same databases.
+
+- ``signoff run signoff/fde.toml -j 7 --record --only
+  bench,size,placement,routing,power,slack,constrained,exceptions``
+  took 8 min and ends ``SIGNOFF PARTIAL``, with those 8 groups passed.
+  It wrote r29's 14 figures to runs/signoff.csv: cell area, wire length,
+  power, setup and hold slack, timed and excepted endpoints are those of
+  the whole run above, and the other seven are unchanged.
+- ``signoff run signoff/fde.toml -j 7 --release`` then took 55 min,
+  again mostly in the drc group (3,397 s), and ends::
+
+     PASS  lock         2 of 2 items passed, 0 s
+     PASS  record       16 of 16 items passed, 0 s
+     figures: ... cell_area_um2=7.5263e+05 wire_length_um=5.975e+06 power_mw=168.63 period_ns=12
+       setup_slack_ns=0.044253 hold_slack_ns=0.031321 timed_endpoints=48048 ...
+     SIGNOFF PASS fde: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+  The lock group passed against the locked files, and the record group
+  compared every figure with the file that the record run had written.
+  The mutant survivors are the five of the whole run (numbers 9, 18, 97,
+  98 and 99).
+
+Hand-off views
+--------------
+
+``make -o gds -o eco handoff`` in the same clone wrote the base's views
+from r29's final database (513 s) and stopped, as expected, at the
+automotive revision's missing database. ``scripts/check_views.py`` on
+the base's views and final DEF passed its 16 checks. The views'
+figures are in doc/integration.rst.
+
 Not run
 -------
 
-The automotive revision was not built on r29, so ``signoff/fde_eco.toml``
-was not run, and no hand-off views were written. The antenna measurement
-on the GDS that found DR43 was not repeated: the flow has no such tool,
-and check_antennas sees no metal inside the SRAMs.
+The antenna measurement on the GDS that found DR43 was not repeated:
+the flow has no such tool, and check_antennas sees no metal inside the
+SRAMs.

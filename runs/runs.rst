@@ -484,6 +484,16 @@ of r05.
      - 0
      - 0
      - 752,629
+   * - r29r
+     - ed660a7
+     - r29's build folder; ``--record`` of the 14 recorded figures, then whole sign-off, --release: SIGNOFF PASS, 30 groups
+     - 57,338
+     - +0.044
+     - 0
+     - +0.031
+     - 0
+     - 0
+     - 752,629
 
 Run r05 is the first that the committed flow takes to a GDS, and the first
 whole sign-off run. Its cell count and area leave out taps, fill and the
@@ -658,6 +668,7 @@ through the third closing round of b734012, whose sign-off fails setup at
 ss by 0.110 ns on 4 (DR44). r28d adds the setup-pads stage of f1a25ab,
 a clock skew pad before each of the 5 registers still short of setup;
 its sign-off run did not end. r29 builds the same commit again from the
-RTL, with the same figures at every stage, and is signed off
-(runs/r29_base.rst). Cells are the finishing stage's count; WNS and TNS are the sign-off's
+RTL, with the same figures at every stage, and is signed off; r29r is
+its record run and its release sign-off at commit ed660a7, on the same
+databases (runs/r29_base.rst). Cells are the finishing stage's count; WNS and TNS are the sign-off's
 (runs/r28_antenna.rst).

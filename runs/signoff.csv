@@ -1,18 +1,18 @@
 name,figure,value
 fde,bench_classifier_cycles,9.62
-fde,cell_area_um2,751022
+fde,cell_area_um2,752629
 fde,core_area_um2,7.44135e+06
 fde,die_area_um2,7.52947e+06
-fde,excepted_endpoints,1112
+fde,excepted_endpoints,1120
 fde,exceptions,15
-fde,hold_slack_ns,0.005974
+fde,hold_slack_ns,0.031321
 fde,max_delays_ns,12
 fde,period_ns,12
-fde,power_mw,168.656
-fde,setup_slack_ns,0.053765
+fde,power_mw,168.628
+fde,setup_slack_ns,0.044253
 fde,synth_cells,39060
-fde,timed_endpoints,48044
-fde,wire_length_um,5.97006e+06
+fde,timed_endpoints,48048
+fde,wire_length_um,5.97504e+06
 fde_eco,bench_classifier_cycles,9.62
 fde_eco,cell_area_um2,763023
 fde_eco,core_area_um2,7.44135e+06

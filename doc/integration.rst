@@ -3,23 +3,20 @@ Face detection engine: integration
 
 ``fde`` is delivered to the SoC as a hard block of 5,472 x 1,376 um in
 sky130hd, flat, with its ten sky130_sram_2kbyte_1rw1r_32x512_8 macros
-inside (5,440 x 1,360 um up to run r08). The figures marked r23c below come
-from run r23c's final database and its recorded sign-off run
-(runs/r23c_close.rst), the base revision's first SIGNOFF PASS, which run
-r26 rebuilt byte for byte by ``make signoff`` from a clean checkout
-(runs/r26_clean.rst); those
-marked r08 or r18 come from earlier databases. It sits between the
+inside (5,440 x 1,360 um up to run r08). The base revision's figures
+below come from run r29's final database, its hand-off views and its
+sign-off runs (runs/r29_base.rst); those marked r08 or r18 come from
+earlier databases. It sits between the
 scaler to the north and the CPU subsystem to the south. Its ports, streams and registers are given in the interface
 specification, and its function in the specification.
 
-The views and figures below are those of Release 1.0, whose layouts were
-built and checked with the kit's abstract of the antenna diode, which
-states a gate area that the diode has not. Measured on the GDS, the
-automotive layout breaks the antenna rule on 29 nets (design review
-DR43). The flow now reads abstracts without that gate area. The base
-built with them is signed off (run r29), but its views are not written
-yet: ``make handoff`` writes both revisions' views, and the automotive
-revision has not been built again.
+The base of r29 is built with antenna abstracts in which the antenna
+diode has no gate area (design review DR43). The automotive revision's
+views and figures below are still those of Release 1.0 (try r26-eco-d2),
+whose layout was built and checked with the kit's abstract of the diode,
+which states a gate area that the diode has not. Measured on the GDS,
+that layout breaks the antenna rule on 29 nets (DR43). It has not been
+built again on r29.
 
 Placement and pins
 ------------------
@@ -68,23 +65,24 @@ it. In the timing models the clock pins carry it as
 ``min_clock_tree_path`` and ``max_clock_tree_path``, and a tree builder
 that reads these as the pin's latency balances the block against its
 neighbours. In the base revision's models, written by ``make handoff``
-from r26's final database:
+from r29's final database, from the earliest of the rise and fall
+``min_clock_tree_path`` values to the latest of the ``max_clock_tree_path``
+ones:
 
 ========  ================  ================  ================
 clock     ss                tt                ff
 ========  ================  ================  ================
-clk       8.72 to 9.28 ns   4.82 to 5.20 ns   3.17 to 3.44 ns
-reg_clk   1.05 to 1.10 ns   0.60 to 0.64 ns   0.40 to 0.43 ns
+clk       8.57 to 9.28 ns   4.75 to 5.31 ns   3.13 to 3.58 ns
+reg_clk   1.04 to 1.09 ns   0.59 to 0.63 ns   0.40 to 0.42 ns
 ========  ================  ================  ================
 
 The ECO keeps the clock tree (it is a frozen item of its sign-off), so its
-models differ from these only by the wires of changed cells near the clock
-pins. In the automotive models written by ``make handoff`` from try
-r26-eco-d2's database (runs/r26_eco.rst), clk runs from 8.72 to 9.29 ns
-at ss, 4.82 to 5.20 ns at tt and 3.17 to 3.45 ns at ff, and reg_clk as in
-the base; the mean arrivals that the port budgets count from are ss
-9.045, tt 5.025 and ff 3.317 ns for clk (base 9.045, 5.023 and 3.316) and
-the base's for reg_clk. On run r08 the clk figures were 4.72 to 5.80 ns at ss; the tree has
+models differ from the base's only by the wires of changed cells near the
+clock pins. In the automotive models of Release 1.0, written by ``make
+handoff`` from try r26-eco-d2's database (runs/r26_eco.rst) on a base
+that r29 replaces, clk runs from 8.72 to 9.29 ns at ss, 4.82 to 5.20 ns
+at tt and 3.17 to 3.45 ns at ff; the mean arrivals that the port budgets
+count from are ss 9.045, tt 5.025 and ff 3.317 ns for clk. On run r08 the clk figures were 4.72 to 5.80 ns at ss; the tree has
 grown later since (design review DR23).
 
 Resets
@@ -133,21 +131,20 @@ of the period. For an input it runs from the launching edge to the pin, and
 for an output from the pin to the capturing edge. The ``-min`` delay is 0
 throughout. Every input is taken as driven by a
 sky130_fd_sc_hd__buf_4 and every output as loaded by 20 fF. The mean
-arrivals that the budgets count from on run r26, whose database is
-r23c's (the first comment lines of the hand-off SDC that ``make handoff``
-wrote from it):
+arrivals that the budgets count from on run r29 (the first comment lines
+of the hand-off SDC that ``make handoff`` wrote from its database):
 
-========  =========  =========  =========  ==================================
+========  =========  =========  =========  ==========================================
 clock     ss         tt         ff         reference register
-========  =========  =========  =========  ==================================
-clk       9.045 ns   5.023 ns   3.316 ns   u_integral.older_low_history[563]
-reg_clk   1.153 ns   0.660 ns   0.440 ns   u_regs.held_wdata[26]
-========  =========  =========  =========  ==================================
+========  =========  =========  =========  ==========================================
+clk       8.877 ns   4.935 ns   3.255 ns   u_variance.g_block[2].squares[15]
+reg_clk   1.153 ns   0.659 ns   0.440 ns   u_regs.reg_rdata[17]
+========  =========  =========  =========  ==========================================
 
 On r08 they were 5.222, 2.925 and 1.913 ns for clk, and on r18 8.354,
 4.586 and 2.992 ns; the tree has grown later since (design review DR23).
-The sign-off run finds every port register of clk within 0.221 ns of the
-mean at ss (limit 0.5 ns).
+r29's sign-off run finds every port register of clk within 0.205 ns of
+the mean at ss (limit 0.5 ns).
 
 The reference register is chosen again for every database, and the hand-off
 SDC names it in its first comment lines.
@@ -200,10 +197,10 @@ the supply rows of the pin order (50 VPWR and 50 VGND straps on the
 =========================  ==============================  =====
 figure                     value                           run
 =========================  ==============================  =====
-power at tt, workload run  168.7 mW, an estimate           r23c
-SRAMs in the power         106.3 mW, an estimate           r23c
-clock network in it        31.5 mW                         r23c
-static IR drop             1.07% (19.2 mV), the worse      r23c
+power at tt, workload run  168.6 mW, an estimate           r29
+SRAMs in the power         106.3 mW, an estimate           r29
+clock network in it        31.5 mW                         r29
+static IR drop             1.07% (19.2 mV), the worse      r29
                            of VPWR and VGND
 power, automotive ECO      169.0 mW, an estimate           r26-eco-d2
 =========================  ==============================  =====
@@ -237,14 +234,16 @@ byte for byte.
 
 The ECO takes out the base's fill and fills again with plain fill cells
 only, so that no new decap cell stands beside an and2_0 (npc.2). The
-automotive revision therefore has none of the base's 286,344 decap cells
-(counted in the two supply netlists of ``make handoff``). Static IR drop
+automotive revision therefore has none of the base's decap cells
+(286,197 in r29's supply netlist of ``make handoff``). Static IR drop
 does not see this; supply noise on the SoC's side should take the
 automotive revision as without on-block decoupling.
 
-``make handoff`` wrote the views of both revisions from r26's final
-database and from r26-eco-d2's, and the view check passed its 16 checks on
-each; ``check-views-bad`` rejected its 4 bad inputs.
+``make handoff`` wrote the base's views from r29's final database, and
+the view check passed its 16 checks on them; ``check-views-bad``, which
+derives its bad inputs from the base's views, rejected all 4. The
+automotive views of Release 1.0 were written from r26-eco-d2's database
+and passed the same 16 checks.
 
 Views
 -----

@@ -137,8 +137,9 @@ Hand-off views
 ``make -o gds -o eco handoff`` in the same clone wrote the base's views
 from r29's final database (513 s) and stopped, as expected, at the
 automotive revision's missing database. ``scripts/check_views.py`` on
-the base's views and final DEF passed its 16 checks. The views'
-figures are in doc/integration.rst.
+the base's views and final DEF passed its 16 checks, and ``make -o
+handoff check-views-bad`` rejected its 4 bad inputs, which it derives
+from the base's views. The views' figures are in doc/integration.rst.
 
 Not run
 -------

@@ -164,17 +164,21 @@ ECO_SCRIPTS = flow/eco_procs.tcl flow/settings_eco.tcl flow/rounds.tcl flow/cali
 ECO_INPUTS = flow/eco.tcl $(ECO_SCRIPTS) $(BUILD)/final.odb \
     $(ECO_PARASITICS)/ss_100C_1v60.spef $(ECO_PARASITICS)/ff_n40C_1v95.spef
 
-# Two stages: the first round routes the repaired base, the second goes on
-# from its database, so that a change to the second does not route the
-# first again
+# Three stages: the first round routes the repaired base, the second goes
+# on from its database, so that a change to the second does not route the
+# first again, and the third mends the pins that the second's own
+# extraction still finds over the transition limit (flow/eco_slew.tcl).
+# The automotive revision is the third's database, fde_eco_slew.odb.
 eco:
 	@$(STAGE) eco_round1 $(ECO)/fde_eco_round1.odb "$(ECO_INPUTS)" \
 	    env ECO_PARASITICS=$(ECO_PARASITICS) $(OPENROAD) flow/eco.tcl
 	@$(STAGE) eco $(ECO)/fde_eco.odb "flow/eco_round2.tcl $(ECO_SCRIPTS) $(BUILD)/eco_round1.stamp" \
 	    $(OPENROAD) flow/eco_round2.tcl
-	@$(STAGE) eco_gds $(ECO)/fde_eco.gds "flow/stream_gds.py $(BUILD)/eco.stamp" \
-	    $(KLAYOUT_PYTHON) flow/stream_gds.py $(ECO)/fde_eco.def $(ECO)/fde_eco.gds $(ECO)/reports/fde_eco.png
-	@cat $(ECO)/reports/fde_eco.summary.rpt
+	@$(STAGE) eco_slew $(ECO)/fde_eco_slew.odb "flow/eco_slew.tcl $(ECO_SCRIPTS) $(BUILD)/eco.stamp" \
+	    $(OPENROAD) flow/eco_slew.tcl
+	@$(STAGE) eco_gds $(ECO)/fde_eco_slew.gds "flow/stream_gds.py $(BUILD)/eco_slew.stamp" \
+	    $(KLAYOUT_PYTHON) flow/stream_gds.py $(ECO)/fde_eco_slew.def $(ECO)/fde_eco_slew.gds $(ECO)/reports/fde_eco_slew.png
+	@cat $(ECO)/reports/fde_eco.summary.rpt $(ECO)/reports/fde_eco_slew.summary.rpt
 
 # CHECKS
 .PHONY: check-floorplan check-floorplan-bad
@@ -317,8 +321,8 @@ bounds-bad:
 .PHONY: own-checks-eco
 own-checks-eco: eco
 	@failed=0; \
-	FLOW_BUILD=$(ECO) FLOW_LIB=$(BUILD)/lib STAGE=fde_eco $(OPENROAD) scripts/clock_skew.tcl || failed=1; \
-	FLOW_BUILD=$(ECO) STAGE=fde_eco $(OPENROAD) scripts/hold_share.tcl || failed=1; \
+	FLOW_BUILD=$(ECO) FLOW_LIB=$(BUILD)/lib STAGE=fde_eco_slew $(OPENROAD) scripts/clock_skew.tcl || failed=1; \
+	FLOW_BUILD=$(ECO) STAGE=fde_eco_slew $(OPENROAD) scripts/hold_share.tcl || failed=1; \
 	exit $$failed
 
 # Added, resized and moved cells of the ECO against the base's standard
@@ -385,10 +389,10 @@ BASE_GDS ?= $(BUILD)/final.gds
 BASE_FUNC_SDC ?= constraints/fde_func.sdc
 BASE_SHIFT_SDC ?= constraints/fde_shift.sdc
 
-ECO_ODB ?= $(BUILD)/eco/fde_eco.odb
-ECO_NETLIST ?= $(BUILD)/eco/fde_eco.v
-ECO_DEF ?= $(BUILD)/eco/fde_eco.def
-ECO_GDS ?= $(BUILD)/eco/fde_eco.gds
+ECO_ODB ?= $(BUILD)/eco/fde_eco_slew.odb
+ECO_NETLIST ?= $(BUILD)/eco/fde_eco_slew.v
+ECO_DEF ?= $(BUILD)/eco/fde_eco_slew.def
+ECO_GDS ?= $(BUILD)/eco/fde_eco_slew.gds
 ECO_FUNC_SDC ?= constraints/fde_eco_func.sdc
 ECO_SHIFT_SDC ?= constraints/fde_eco_shift.sdc
 

@@ -4,7 +4,7 @@ source flow/settings_eco.tcl
 set build [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/flow"}]
 set limit [expr {[info exists ::env(ECO_SHARE_LIMIT)] ? $::env(ECO_SHARE_LIMIT) : $eco_share_limit}]
 set base_path $build/final.odb
-set eco_path $build/eco/fde_eco.odb
+set eco_path $build/eco/fde_eco_slew.odb
 
 proc fail {message} {
     puts "FAIL $message"

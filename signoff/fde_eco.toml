@@ -17,8 +17,8 @@ eco = "build/flow/eco"
 # The ECO's netlist is proved equal to the frozen base netlist
 [files]
 synth = "$base/final.v"
-odb = "$eco/fde_eco.odb"
-gds = "$eco/fde_eco.gds"
+odb = "$eco/fde_eco_slew.odb"
+gds = "$eco/fde_eco_slew.gds"
 
 # FROZEN
 # Pins, ports, outline, the clock tree and the logic stay as in the base,

@@ -738,8 +738,9 @@ Runs r20 and r21 and a read of r18's final database found the faults below.
        library has none). Global route reads it, and every later stage
        and the sign-off read the masters from the database. The ECO
        starts from the base's final database, so both revisions are built
-       again.
-     - runs r28 and r29 (base); the ECO's rebuild is still to run
+       again: the base in run r29 and the automotive revision in r29-eco,
+       whose routed stages end with no net over the ratio.
+     - runs r28, r29 and r29-eco
    * - DR44
      - With the abstracts of DR43 the closing rounds did not close setup.
        Run r28's sign-off failed setup at ss by 0.071 ns on 3 endpoints
@@ -764,6 +765,23 @@ Runs r20 and r21 and a read of r18's final database found the faults below.
        In runs r28d and r29 it padded 5 registers, rewired 9 nets and
        needed no antenna round, and r29's sign-off slack group passes.
      - runs r28, r28c, r28d and r29
+   * - DR45
+     - The ECO's second round on r29 left 3 pins over the automotive
+       transition limit of 1.0 ns at ss, ``gain4290/A``, ``gain4291/A``
+       and ``gain4292/A`` at up to 1.011 ns, and the sign-off's electrical
+       group failed on them. They load ``net4486``, which a buf_12 drives
+       to nine buffers across about 800 by 600 um. The round mends pins on
+       the first round's extraction and had made ``gain4292`` a buf_16 for
+       its own output; the load that this added to its input net was not
+       timed again once routed.
+     - major
+     - Commit 1775fcd adds a third ECO stage, ``eco_slew``, on the second
+       round's database and its own extraction: each pin over the limit
+       less 5% gets its driver one size stronger, or a buffer at the
+       strongest, and the changes are routed with antenna rounds. On
+       r29-eco it made ``gain4486`` a buf_16, and the sign-off's
+       electrical group passes, 19 of 19.
+     - run r29-eco
 
 Results so far
 --------------

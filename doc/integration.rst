@@ -5,18 +5,18 @@ Face detection engine: integration
 sky130hd, flat, with its ten sky130_sram_2kbyte_1rw1r_32x512_8 macros
 inside (5,440 x 1,360 um up to run r08). The base revision's figures
 below come from run r29's final database, its hand-off views and its
-sign-off runs (runs/r29_base.rst); those marked r08 or r18 come from
+sign-off runs (runs/r29_base.rst), and the automotive revision's from
+run r29-eco's (runs/r29_eco.rst); those marked r08 or r18 come from
 earlier databases. It sits between the
 scaler to the north and the CPU subsystem to the south. Its ports, streams and registers are given in the interface
 specification, and its function in the specification.
 
-The base of r29 is built with antenna abstracts in which the antenna
-diode has no gate area (design review DR43). The automotive revision's
-views and figures below are still those of Release 1.0 (try r26-eco-d2),
-whose layout was built and checked with the kit's abstract of the diode,
-which states a gate area that the diode has not. Measured on the GDS,
-that layout breaks the antenna rule on 29 nets (DR43). It has not been
-built again on r29.
+Both revisions are built with antenna abstracts in which the antenna
+diode has no gate area (design review DR43). Release 1.0's views were
+built and checked with the kit's abstract of the diode, which states a
+gate area that the diode has not, and measured on the GDS its
+automotive layout breaks the antenna rule on 29 nets; they are replaced
+by these.
 
 Placement and pins
 ------------------
@@ -77,12 +77,15 @@ reg_clk   1.04 to 1.09 ns   0.59 to 0.63 ns   0.40 to 0.42 ns
 ========  ================  ================  ================
 
 The ECO keeps the clock tree (it is a frozen item of its sign-off), so its
-models differ from the base's only by the wires of changed cells near the
-clock pins. In the automotive models of Release 1.0, written by ``make
-handoff`` from try r26-eco-d2's database (runs/r26_eco.rst) on a base
-that r29 replaces, clk runs from 8.72 to 9.29 ns at ss, 4.82 to 5.20 ns
-at tt and 3.17 to 3.45 ns at ff; the mean arrivals that the port budgets
-count from are ss 9.045, tt 5.025 and ff 3.317 ns for clk. On run r08 the clk figures were 4.72 to 5.80 ns at ss; the tree has
+models differ from the base's only by the wires and loads of changed
+cells near the clock pins. In the automotive models, written by ``make
+handoff`` from r29-eco's database in the same way, clk runs from 8.57 to
+9.34 ns at ss, 4.75 to 5.35 ns at tt and 3.13 to 3.60 ns at ff, and
+reg_clk from 1.04 to 1.10 ns, 0.59 to 0.63 ns and 0.40 to 0.42 ns. The
+mean arrivals that its port budgets count from are ss 8.883, tt 4.938
+and ff 3.259 ns for clk (reference register
+``u_integral.upright_high_history[562]``) and ss 1.161, tt 0.664 and ff
+0.442 ns for reg_clk (``u_regs.u_core_reset_sync.stage_1``). On run r08 the clk figures were 4.72 to 5.80 ns at ss; the tree has
 grown later since (design review DR23).
 
 Resets
@@ -144,7 +147,7 @@ reg_clk   1.153 ns   0.659 ns   0.440 ns   u_regs.reg_rdata[17]
 On r08 they were 5.222, 2.925 and 1.913 ns for clk, and on r18 8.354,
 4.586 and 2.992 ns; the tree has grown later since (design review DR23).
 r29's sign-off run finds every port register of clk within 0.205 ns of
-the mean at ss (limit 0.5 ns).
+the mean at ss, and r29-eco's within 0.248 ns (limit 0.5 ns).
 
 The reference register is chosen again for every database, and the hand-off
 SDC names it in its first comment lines.
@@ -202,7 +205,7 @@ SRAMs in the power         106.3 mW, an estimate           r29
 clock network in it        31.5 mW                         r29
 static IR drop             1.07% (19.2 mV), the worse      r29
                            of VPWR and VGND
-power, automotive ECO      169.0 mW, an estimate           r26-eco-d2
+power, automotive ECO      169.0 mW, an estimate           r29-eco
 =========================  ==============================  =====
 
 The block's target is 3% per rail. Our figure takes the feed points as
@@ -221,29 +224,27 @@ Two revisions are handed off.
   written from those SDCs.
 
 Both revisions have the cell name ``fde``, so an SoC takes the views of one
-of them. The automotive revision of try r26-eco-d2 (runs/r26_eco.rst),
-made from r26's database by the first round of commit de30531 and the
-second round of commit e0a3407, changes 2.36% of the base's cells (1,334:
-33 hold buffers, 532 slew and setup buffers, 173 antenna diodes, 596
-resized, no unchanged cell moved), has no pin over its 1.0 ns
-transition limit, meets hold at every corner with 0.06 ns of uncertainty
-(+0.021 ns at ff) and setup at ss by +0.441 ns. Its clock skew is 0.588 ns
-at ss and 0.291 ns at ff, and its hold cells take 1.61% of the cell area.
-``make eco`` of commit e0a3407 (run r26-eco-f) builds the same database
-byte for byte.
+of them. The automotive revision of run r29-eco, made from r29's
+database by the ECO's two rounds and its slew stage (``make eco``),
+changes 2.53% of the base's cells (1,448: 43 hold buffers, 517 slew and
+setup buffers, 273 antenna diodes, 615 resized, no unchanged cell
+moved), has no pin over its 1.0 ns transition limit, meets hold at
+every corner with 0.06 ns of uncertainty (+0.021 ns at ff) and setup at
+ss by +0.444 ns. Its clock skew is 0.612 ns at ss and 0.320 ns at ff,
+and its hold cells take 1.59% of the cell area.
 
 The ECO takes out the base's fill and fills again with plain fill cells
 only, so that no new decap cell stands beside an and2_0 (npc.2). The
 automotive revision therefore has none of the base's decap cells
-(286,197 in r29's supply netlist of ``make handoff``). Static IR drop
+(286,197 in r29's supply netlist of ``make handoff``, none in
+r29-eco's). Static IR drop
 does not see this; supply noise on the SoC's side should take the
 automotive revision as without on-block decoupling.
 
-``make handoff`` wrote the base's views from r29's final database, and
-the view check passed its 16 checks on them; ``check-views-bad``, which
-derives its bad inputs from the base's views, rejected all 4. The
-automotive views of Release 1.0 were written from r26-eco-d2's database
-and passed the same 16 checks.
+``make handoff`` wrote the views of both revisions from r29's and
+r29-eco's databases, and ``make check-views`` passed its 16 checks on
+each; ``check-views-bad``, which derives its bad inputs from the base's
+views, rejected all 4.
 
 Views
 -----

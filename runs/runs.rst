@@ -494,6 +494,26 @@ of r05.
      - 0
      - 0
      - 752,629
+   * - r29-eco2
+     - ed660a7
+     - ``make eco`` on r29's build folder, both rounds; sign-off groups run alone: electrical fails (3 pins at up to 1.011 ns against 1.0 ns at ss, DR45), slack and the recorded groups pass
+     - 58,171
+     - +0.444
+     - 0
+     - +0.021
+     - \-
+     - 0
+     - 764,801
+   * - r29-eco
+     - 1775fcd
+     - r29-eco2's folder through the slew stage (1 driver upsized); ``--record`` of the 14 recorded figures with electrical, then whole sign-off, --release: SIGNOFF PASS, 31 groups
+     - 58,171
+     - +0.444
+     - 0
+     - +0.021
+     - \-
+     - 0
+     - 764,809
 
 Run r05 is the first that the committed flow takes to a GDS, and the first
 whole sign-off run. Its cell count and area leave out taps, fill and the
@@ -670,5 +690,10 @@ a clock skew pad before each of the 5 registers still short of setup;
 its sign-off run did not end. r29 builds the same commit again from the
 RTL, with the same figures at every stage, and is signed off; r29r is
 its record run and its release sign-off at commit ed660a7, on the same
-databases (runs/r29_base.rst). Cells are the finishing stage's count; WNS and TNS are the sign-off's
+databases (runs/r29_base.rst).
+r29-eco2 is the automotive ECO's two rounds on r29's database and its
+sign-off parasitics, whose second round left 3 pins over the transition
+limit (DR45); r29-eco is the same folder through the slew stage of
+commit 1775fcd, judged at that commit (runs/r29_eco.rst). Their cells
+are the sign-off's placed cells. Cells are the finishing stage's count; WNS and TNS are the sign-off's
 (runs/r28_antenna.rst).

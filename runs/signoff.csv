@@ -14,16 +14,16 @@ fde,synth_cells,39060
 fde,timed_endpoints,48048
 fde,wire_length_um,5.97504e+06
 fde_eco,bench_classifier_cycles,9.62
-fde_eco,cell_area_um2,763023
+fde_eco,cell_area_um2,764809
 fde_eco,core_area_um2,7.44135e+06
 fde_eco,die_area_um2,7.52947e+06
-fde_eco,excepted_endpoints,1112
+fde_eco,excepted_endpoints,1120
 fde_eco,exceptions,15
-fde_eco,hold_slack_ns,0.020907
+fde_eco,hold_slack_ns,0.021218
 fde_eco,max_delays_ns,12
 fde_eco,period_ns,12
-fde_eco,power_mw,168.986
-fde_eco,setup_slack_ns,0.440638
-fde_eco,synth_cells,53078
-fde_eco,timed_endpoints,48044
-fde_eco,wire_length_um,5.98304e+06
+fde_eco,power_mw,168.961
+fde_eco,setup_slack_ns,0.443778
+fde_eco,synth_cells,53037
+fde_eco,timed_endpoints,48048
+fde_eco,wire_length_um,5.98729e+06

@@ -3,11 +3,13 @@ Run r29-eco: the automotive ECO on r29
 
 ``make eco`` on a clean clone of commit ed660a7 whose ``build/`` is a
 link to r29's build folder (runs/r29_base.rst): r29's final database, its
-SRAM view and the parasitics of its whole sign-off run. The ECO stages
-of ed660a7 are those of Release 1.0 (commit e0a3407), and they ran on 8
-threads beside r29r's sign-off runs. In runs/runs.rst the database of the two
-rounds is r29-eco2, and the slew stage's, the automotive revision, is
-r29-eco.
+SRAM view and the parasitics of its whole sign-off run. The scripts of
+the two ECO rounds at ed660a7 are those of Release 1.0 (commit
+e0a3407); of the files they read, only flow/settings_back.tcl differs,
+by the antenna-lef stage's list of antenna cells. The rounds ran on 8
+threads beside r29r's sign-off runs. In runs/runs.rst the database of
+the two rounds is r29-eco2, and the slew stage's, the automotive
+revision, is r29-eco.
 
 Round 1 (``eco_round1``)
 ------------------------
